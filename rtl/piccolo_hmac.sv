@@ -261,7 +261,9 @@ module piccolo_hmac
   assign merge_user[0]  = '0;
 
   for (genvar c = 0; c < 4; c++) begin : g_merge
-    top_merge_stage u_merge_stage (
+    top_merge_stage #(
+      .FIRST (c == 0)
+    ) u_merge_stage (
       .clk           (clk),
       .reset_n       (column_reset_n[c]),
       .scan_en       (scan_en),

@@ -1,4 +1,6 @@
-module top_merge_stage (
+module top_merge_stage #(
+  parameter bit FIRST = 1'b0
+) (
   input  logic              clk,
   input  logic              reset_n,
   input  logic              scan_en,
@@ -41,17 +43,34 @@ module top_merge_stage (
   assign last_taken   = out_valid & out_ready & out_last;
   assign enabled_next = (enabled & ~last_taken) | grant;
 
-  // the upstream stage is empty whenever a slice here is enabled
-  always_comb begin
-    if (enabled[0]) begin
-      select_valid = out_valid[0];
-      select_beat  = {out_user[0], out_last[0], out_keep[0], out_data[0]};
-    end else if (enabled[1]) begin
-      select_valid = out_valid[1];
-      select_beat  = {out_user[1], out_last[1], out_keep[1], out_data[1]};
-    end else begin
-      select_valid = up_valid;
-      select_beat  = {up_user, up_last, up_keep, up_data};
+  // beat select
+  if (FIRST) begin : g_west_end
+    // the west end has no upstream stage, so its beat takes slice 1 whenever
+    // slice 0 is not enabled. the beat is then loaded without down_valid when
+    // neither slice is enabled, which nothing downstream reads
+    always_comb begin
+      if (enabled[0]) begin
+        select_valid = out_valid[0];
+      end else begin
+        select_valid = out_valid[1] & enabled[1];
+      end
+    end
+
+    assign select_beat = enabled[0] ? {out_user[0], out_last[0], out_keep[0], out_data[0]}
+                                    : {out_user[1], out_last[1], out_keep[1], out_data[1]};
+  end else begin : g_chain
+    // the upstream stage is empty whenever a slice here is enabled
+    always_comb begin
+      if (enabled[0]) begin
+        select_valid = out_valid[0];
+        select_beat  = {out_user[0], out_last[0], out_keep[0], out_data[0]};
+      end else if (enabled[1]) begin
+        select_valid = out_valid[1];
+        select_beat  = {out_user[1], out_last[1], out_keep[1], out_data[1]};
+      end else begin
+        select_valid = up_valid;
+        select_beat  = {up_user, up_last, up_keep, up_data};
+      end
     end
   end
 
