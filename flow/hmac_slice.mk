@@ -72,16 +72,21 @@ SLICE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209
 SLICE_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
 SLICE_FINAL_VIEW_INPUTS := $(SLICE_BUILD)/6_final.odb flow/hmac_slice/final_views.tcl $(SLICE_TCL) $(SLICE_SDC)
 
-.PHONY: slice-cts slice-route slice-finish
+.PHONY: slice-cts slice-grt slice-route slice-finish
 
 slice-cts: slice-place
 	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/cts --in $(SLICE_BUILD)/3_place.odb $(SLICE_TCL) $(SLICE_SDC) \
 	  flow/hmac_slice/cts.tcl --out $(SLICE_BUILD)/4_cts.odb \
 	  -- $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/cts.log flow/hmac_slice/cts.tcl
 
-slice-route: slice-cts
-	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/route --in $(SLICE_BUILD)/4_cts.odb $(SLICE_TCL) $(SLICE_SDC) \
-	  flow/hmac_slice/route.tcl --out $(SLICE_BUILD)/5_1_grt.odb $(SLICE_BUILD)/5_route.odb \
+slice-grt: slice-cts
+	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/grt --in $(SLICE_BUILD)/4_cts.odb $(SLICE_TCL) $(SLICE_SDC) \
+	  flow/hmac_slice/grt.tcl --out $(SLICE_BUILD)/5_1_grt.odb $(SLICE_BUILD)/route.guide \
+	  -- $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/grt.log flow/hmac_slice/grt.tcl
+
+slice-route: slice-grt
+	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/route --in $(SLICE_BUILD)/5_1_grt.odb $(SLICE_BUILD)/route.guide \
+	  $(SLICE_TCL) flow/hmac_slice/route.tcl --out $(SLICE_BUILD)/5_route.odb \
 	  -- $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/route.log flow/hmac_slice/route.tcl
 
 slice-finish: slice-route

@@ -226,6 +226,18 @@ set middle_start [expr {($core_width - [llength $middle] * $pin_pitch) / 2}]
 place_pin_row $middle $middle_start $pin_y
 place_pin_row $east_end [expr {$core_width - $end_margin - [llength $east_end] * $pin_pitch}] $pin_y
 
+# pin escape strip
+# With flops packed against the spine pins, detailed routing kept about 200
+# shorts and end-of-line misses in the rows under the input pins after 24
+# rounds. The rows under the pin row are kept free of placed logic, and only
+# repair buffers may stand there.
+set strip_rows 12
+set strip_x0 [expr {$middle_start - 1.0}]
+set strip_x1 [expr {$middle_start + [llength $middle] * $pin_pitch + 1.0}]
+set strip [odb::dbBlockage_create $block [to_dbu $strip_x0] [to_dbu $core_margin] \
+  [to_dbu $strip_x1] [to_dbu [expr {$core_margin + $strip_rows * $row_height}]]]
+$strip setSoft
+
 # taps and ties
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
