@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 
 export ROOT BUILD
 
-.PHONY: all model-test cases unit bench mutants early flow-gates floorplan-check top-floorplan-check top-early ci signoff views clean
+.PHONY: all model-test cases unit bench mutants coverage early flow-gates floorplan-check top-floorplan-check top-early ci signoff views clean
 
 all: ci
 
@@ -35,6 +35,10 @@ mutants:
 	$(SIGNOFF) run signoff/piccolo_hmac.toml --only mutants --out $(BUILD)/signoff/mutants_piccolo_hmac
 	$(SIGNOFF) run signoff/hmac_slice.toml --only mutants --out $(BUILD)/signoff/mutants_hmac_slice
 
+coverage:
+	$(SIGNOFF) run signoff/piccolo_hmac.toml --only coverage --out $(BUILD)/signoff/coverage_piccolo_hmac
+	$(SIGNOFF) run signoff/hmac_slice.toml --only coverage --out $(BUILD)/signoff/coverage_hmac_slice
+
 # placed-design checks
 
 early: slice-place top-synth
@@ -53,7 +57,7 @@ top-floorplan-check: top-place
 top-early: top-place
 	$(SIGNOFF) run signoff/piccolo_hmac.toml --early $(BUILD)/piccolo_hmac/place.odb --out $(BUILD)/signoff/early_piccolo_hmac_placed
 
-CI_STEPS := model-test unit bench mutants slice-place flow-gates early floorplan-check
+CI_STEPS := model-test unit bench mutants coverage slice-place flow-gates early floorplan-check
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

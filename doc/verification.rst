@@ -116,6 +116,12 @@ Two top branches stay uncovered and look unreachable within the contract: a
 stale acknowledge after a long config reset in the AXI4-Lite slave, and the
 saturation of the walk position above 1023.
 
+Coverage is part of ``make ci`` from RTL freeze on. ``make coverage`` runs
+``signoff run --only coverage`` at both levels, each into its own folder
+under ``build/signoff``. The check builds the bench with coverage and
+repeats all eleven runs, which takes about 1.8 minutes per level on one
+core, so it adds about 3.6 minutes to the CI time.
+
 Own checks
 ----------
 
