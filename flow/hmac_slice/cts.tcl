@@ -120,11 +120,15 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
 
-# The functional constraints hold scan_en at 0, which hides the scan inputs'
-# hold checks, so the case is lifted for the hold pass and shift paths are
-# repaired too.
-unset_case_analysis [get_ports scan_en]
+# Hold is repaired once with scan_en at 0, as in mode func, and once at 1,
+# as in mode shift, because the scan flops' SI hold checks differ with SE.
+# Left free, scan_en adds hold checks from its port to every SE pin that no
+# mode times, and the repair stalls on them.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
 join_fence_groups $block
@@ -150,3 +154,11 @@ report_clock_latency -scenes fast -digits 1 >> $report_dir/cts.rpt
 report_check_types -max_slew -violators >> $report_dir/cts.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $report_dir/cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $report_dir/cts_hold.rpt
+
+# hold with scan_en at 1, as in mode shift
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]
+set report [open $report_dir/cts.rpt a]
+puts $report [format "shift hold WNS %.1f ps at SS, %.1f ps at FF" [sta::worst_slack -corner slow -min] \
+  [sta::worst_slack -corner fast -min]]
+close $report

@@ -41,8 +41,11 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 join_fence_groups $block
@@ -70,3 +73,11 @@ report_clock_skew -setup -scenes slow -digits 1 >> $report_dir/grt.rpt
 report_clock_skew -hold -scenes fast -digits 1 >> $report_dir/grt.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $report_dir/grt_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $report_dir/grt_hold.rpt
+
+# hold with scan_en at 1, as in mode shift
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]
+set report [open $report_dir/grt.rpt a]
+puts $report [format "shift hold WNS %.1f ps at SS, %.1f ps at FF" [sta::worst_slack -corner slow -min] \
+  [sta::worst_slack -corner fast -min]]
+close $report
