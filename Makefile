@@ -3,6 +3,7 @@ ROOT := $(CURDIR)
 BUILD := build
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
 
 export ROOT BUILD
 
@@ -32,12 +33,12 @@ bench:
 	$(SIGNOFF) run signoff/hmac_slice.toml --only lock,design,bench --out $(BUILD)/signoff/bench_hmac_slice
 
 mutants:
-	$(SIGNOFF) run signoff/piccolo_hmac.toml --only mutants --out $(BUILD)/signoff/mutants_piccolo_hmac
-	$(SIGNOFF) run signoff/hmac_slice.toml --only mutants --out $(BUILD)/signoff/mutants_hmac_slice
+	$(SIGNOFF) run signoff/piccolo_hmac.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/mutants_piccolo_hmac
+	$(SIGNOFF) run signoff/hmac_slice.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/mutants_hmac_slice
 
 coverage:
-	$(SIGNOFF) run signoff/piccolo_hmac.toml --only coverage --out $(BUILD)/signoff/coverage_piccolo_hmac
-	$(SIGNOFF) run signoff/hmac_slice.toml --only coverage --out $(BUILD)/signoff/coverage_hmac_slice
+	$(SIGNOFF) run signoff/piccolo_hmac.toml -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD)/signoff/coverage_piccolo_hmac
+	$(SIGNOFF) run signoff/hmac_slice.toml -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD)/signoff/coverage_hmac_slice
 
 # placed-design checks
 
@@ -61,6 +62,23 @@ CI_STEPS := model-test unit bench mutants coverage slice-place flow-gates early 
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# full sign-off: every level to GDS, the command at each level, then the own
+# checks; every step runs even when an earlier one fails, and anything short
+# of SIGNOFF PASS fails the target
+signoff:
+	mkdir -p $(BUILD)/signoff; status=0; \
+	$(MAKE) slice-finish || status=1; \
+	$(SIGNOFF) run signoff/hmac_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hmac_slice \
+	  2>&1 | tee $(BUILD)/signoff/hmac_slice_verdict.txt; \
+	tail -n 1 $(BUILD)/signoff/hmac_slice_verdict.txt | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) top-finish || status=1; \
+	$(SIGNOFF) run signoff/piccolo_hmac.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/piccolo_hmac \
+	  2>&1 | tee $(BUILD)/signoff/piccolo_hmac_verdict.txt; \
+	tail -n 1 $(BUILD)/signoff/piccolo_hmac_verdict.txt | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) -k own-checks floorplan-check top-floorplan-check || status=1; \
+	echo "make signoff: $$([ $$status = 0 ] && echo passed || echo failed)"; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
