@@ -76,12 +76,12 @@ SLICE_FINAL_VIEW_INPUTS := $(SLICE_BUILD)/6_final.odb flow/hmac_slice/final_view
 
 slice-cts: slice-place
 	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/cts --in $(SLICE_BUILD)/3_place.odb $(SLICE_TCL) $(SLICE_SDC) \
-	  flow/hmac_slice/cts.tcl --out $(SLICE_BUILD)/4_cts.odb \
+	  flow/hmac_slice/hold.tcl flow/hmac_slice/cts.tcl --out $(SLICE_BUILD)/4_cts.odb \
 	  -- $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/cts.log flow/hmac_slice/cts.tcl
 
 slice-grt: slice-cts
 	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/grt --in $(SLICE_BUILD)/4_cts.odb $(SLICE_TCL) $(SLICE_SDC) \
-	  flow/hmac_slice/grt.tcl --out $(SLICE_BUILD)/5_1_grt.odb $(SLICE_BUILD)/route.guide \
+	  flow/hmac_slice/hold.tcl flow/hmac_slice/grt.tcl --out $(SLICE_BUILD)/5_1_grt.odb $(SLICE_BUILD)/route.guide \
 	  -- $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/grt.log flow/hmac_slice/grt.tcl
 
 slice-route: slice-grt

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/hold.tcl
 read_db $build_dir/3_place.odb
 
 read_both_corners
@@ -125,6 +126,10 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
 # Left free, scan_en adds hold checks from its port to every SE pin that no
 # mode times, and the repair stalls on them.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+if {[isolate_short_scan_inputs $block]} {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+}
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20

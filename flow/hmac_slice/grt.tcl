@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/hold.tcl
 read_db $build_dir/4_cts.odb
 
 read_both_corners
@@ -42,6 +43,10 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+if {[isolate_short_scan_inputs $block]} {
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+}
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20

@@ -127,3 +127,4 @@ proc join_fence_groups {block} {
     }
   }
 }
+
