@@ -67,3 +67,19 @@ top-place: top-pdn
 	  --out $(TOP_BUILD)/reports/floorplan_facts.json \
 	  -- env FACTS_DB=$(TOP_BUILD)/place.odb FACTS_OUT=$(TOP_BUILD)/reports/floorplan_facts.json \
 	    openroad -threads 4 -no_splash -exit scripts/floorplan_facts.tcl
+
+# clock tree, routing and finishing
+# The fast slice view is found beside the slow one. SLICE_CLOCK_INSERTION=none hangs the slices on the tree
+# as leaves, for views written before the slice had a clock tree.
+SLICE_LIB_FAST ?= $(subst _slow.lib,_fast.lib,$(SLICE_LIB))
+SLICE_CLOCK_INSERTION ?= view
+TOP_BACKEND_INPUTS := $(TOP_SETTINGS) constraints/piccolo_hmac $(SLICE_LIB) $(SLICE_LIB_FAST)
+TOP_BACKEND := env SLICE_LIB=$(SLICE_LIB) SLICE_LIB_FAST=$(SLICE_LIB_FAST) \
+  SLICE_CLOCK_INSERTION=$(SLICE_CLOCK_INSERTION) TOP_BUILD=$(TOP_BUILD) openroad -threads 4 -no_splash -exit
+
+.PHONY: top-cts
+
+top-cts: top-place
+	$(STAGE) $(TOP_BUILD)/stamps/cts --in $(TOP_BUILD)/place.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/cts.tcl \
+	  --out $(TOP_BUILD)/4_cts.odb \
+	  -- $(TOP_BACKEND) -log $(TOP_BUILD)/logs/cts.log flow/piccolo_hmac/cts.tcl
