@@ -56,11 +56,11 @@ SLICE_VIEW_INPUTS := $(SLICE_BUILD)/3_place.odb flow/hmac_slice/views.tcl $(SLIC
 .PHONY: slice-views
 
 slice-views: slice-place
-	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/view_slow --in $(SLICE_VIEW_INPUTS) --out $(SLICE_BUILD)/views/hmac_slice_slow.lib \
+	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/view_slow --in $(SLICE_VIEW_INPUTS) --out $(SLICE_BUILD)/views/placed/hmac_slice_slow.lib \
 	  -- env VIEW_CORNER=SS $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/view_slow.log flow/hmac_slice/views.tcl
-	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/view_typical --in $(SLICE_VIEW_INPUTS) --out $(SLICE_BUILD)/views/hmac_slice_typical.lib \
+	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/view_typical --in $(SLICE_VIEW_INPUTS) --out $(SLICE_BUILD)/views/placed/hmac_slice_typical.lib \
 	  -- env VIEW_CORNER=TT $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/view_typical.log flow/hmac_slice/views.tcl
-	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/view_fast --in $(SLICE_VIEW_INPUTS) --out $(SLICE_BUILD)/views/hmac_slice_fast.lib \
+	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/view_fast --in $(SLICE_VIEW_INPUTS) --out $(SLICE_BUILD)/views/placed/hmac_slice_fast.lib \
 	  -- env VIEW_CORNER=FF $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/view_fast.log flow/hmac_slice/views.tcl
 
 # clock tree, routing and finishing
@@ -107,7 +107,7 @@ slice-finish: slice-route
 	  -- klayout -zz -rd def=$(SLICE_BUILD)/6_final.def -rd png=$(SLICE_BUILD)/reports/6_final.png \
 	    -r flow/hmac_slice/image.rb
 	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/final_view_typical --in $(SLICE_FINAL_VIEW_INPUTS) \
-	  --out $(SLICE_BUILD)/views/hmac_slice_typical.lib $(SLICE_BUILD)/views/hmac_slice.lef \
+	  --out $(SLICE_BUILD)/views/hmac_slice_typical.lib \
 	    $(SLICE_BUILD)/views/hmac_slice.v $(SLICE_BUILD)/views/hmac_slice.spef $(SLICE_BUILD)/views/hmac_slice.sdc \
 	  -- env VIEW_CORNER=TT $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/final_view_typical.log flow/hmac_slice/final_views.tcl
 	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/final_view_slow --in $(SLICE_FINAL_VIEW_INPUTS) \

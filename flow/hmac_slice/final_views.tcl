@@ -73,14 +73,6 @@ if {$corner eq "TT"} {
   write_spef $build_dir/views/hmac_slice.spef
   write_sdc $build_dir/views/hmac_slice.sdc
 
-  # The M6 keep-out only steers the slice's own router. It is removed in this
-  # session so that the abstract shows the top the free tracks of the band.
-  foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
-      odb::dbObstruction_destroy $obstruction
-    }
-  }
-  write_abstract_lef $build_dir/views/hmac_slice.lef
 }
 
 write_timing_model -library_name hmac_slice_$view $build_dir/views/hmac_slice_$view.lib

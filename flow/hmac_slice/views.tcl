@@ -3,7 +3,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_dir [file normalize [file dirname [info script]]/../../constraints/hmac_slice]
 set corner $::env(VIEW_CORNER)
 set view [dict get {SS slow TT typical FF fast} $corner]
-file mkdir $build_dir/views $build_dir/reports
+file mkdir $build_dir/views/placed $build_dir/reports
 
 read_db $build_dir/3_place.odb
 
@@ -25,7 +25,7 @@ read_liberty $platform_dir/lib/NLDM/fakeram7_64x28.lib
 set source [open $sdc_dir/func.sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\s}]
 close $source
-set view_sdc $build_dir/views/func_view.sdc
+set view_sdc $build_dir/views/placed/func_view.sdc
 set copy [open $view_sdc w]
 puts $copy [join $lines "\n"]
 close $copy
@@ -37,7 +37,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-write_timing_model -library_name hmac_slice_$view $build_dir/views/hmac_slice_$view.lib
+write_timing_model -library_name hmac_slice_$view $build_dir/views/placed/hmac_slice_$view.lib
 
 set report [open $build_dir/reports/view_$view.rpt w]
 puts $report "hmac_slice_$view.lib at $corner from 3_place.odb with placement parasitics"
