@@ -73,13 +73,49 @@ top-place: top-pdn
 # as leaves, for views written before the slice had a clock tree.
 SLICE_LIB_FAST ?= $(subst _slow.lib,_fast.lib,$(SLICE_LIB))
 SLICE_CLOCK_INSERTION ?= view
+SLICE_LAYOUT ?= build/hmac_slice/6_final.gds
 TOP_BACKEND_INPUTS := $(TOP_SETTINGS) constraints/piccolo_hmac $(SLICE_LIB) $(SLICE_LIB_FAST)
 TOP_BACKEND := env SLICE_LIB=$(SLICE_LIB) SLICE_LIB_FAST=$(SLICE_LIB_FAST) \
   SLICE_CLOCK_INSERTION=$(SLICE_CLOCK_INSERTION) TOP_BUILD=$(TOP_BUILD) openroad -threads 4 -no_splash -exit
 
-.PHONY: top-cts
+TOP_LYT := $(TOP_BUILD)/objects/klayout.lyt
+TOP_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(abspath $(SLICE_LEF))
+TOP_GDS_INPUTS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds) \
+  $(abspath $(SLICE_LAYOUT))
+
+.PHONY: top-cts top-grt top-route top-finish
 
 top-cts: top-place
 	$(STAGE) $(TOP_BUILD)/stamps/cts --in $(TOP_BUILD)/place.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/cts.tcl \
 	  --out $(TOP_BUILD)/4_cts.odb \
 	  -- $(TOP_BACKEND) -log $(TOP_BUILD)/logs/cts.log flow/piccolo_hmac/cts.tcl
+
+top-grt: top-cts
+	$(STAGE) $(TOP_BUILD)/stamps/grt --in $(TOP_BUILD)/4_cts.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/grt.tcl \
+	  --out $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/route.guide \
+	  -- $(TOP_BACKEND) -log $(TOP_BUILD)/logs/grt.log flow/piccolo_hmac/grt.tcl
+
+top-route: top-grt
+	$(STAGE) $(TOP_BUILD)/stamps/route --in $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/route.guide $(TOP_SETTINGS) \
+	  flow/piccolo_hmac/route.tcl --out $(TOP_BUILD)/5_route.odb \
+	  -- $(TOP_BACKEND) -log $(TOP_BUILD)/logs/route.log flow/piccolo_hmac/route.tcl
+
+# The technology file's LEF paths count from the DEF's folder, so it is written for $(TOP_BUILD).
+top-finish: top-route
+	$(STAGE) $(TOP_BUILD)/stamps/finish --in $(TOP_BUILD)/5_route.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/finish.tcl \
+	  --out $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def \
+	  -- $(TOP_BACKEND) -log $(TOP_BUILD)/logs/finish.log flow/piccolo_hmac/finish.tcl
+	mkdir -p $(TOP_BUILD)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP_LYT) --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	$(STAGE) $(TOP_BUILD)/stamps/gds --in $(TOP_BUILD)/6_final.def $(TOP_LYT) $(TOP_GDS_INPUTS) \
+	  --out $(TOP_BUILD)/6_final.gds \
+	  -- klayout -zz -rd design_name=piccolo_hmac \
+	    -rd in_def=$$(realpath $(TOP_BUILD))/6_final.def -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file= \
+	    -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_LYT) -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py
+	$(STAGE) $(TOP_BUILD)/stamps/final_image --in $(TOP_BUILD)/6_final.def flow/piccolo_hmac/image.rb \
+	  --out $(TOP_BUILD)/reports/6_final.png \
+	  -- klayout -zz -rd def=$(TOP_BUILD)/6_final.def -rd slice_lef=$(SLICE_LEF) -rd png=$(TOP_BUILD)/reports/6_final.png \
+	    -r flow/piccolo_hmac/image.rb

@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] settings.tcl]
+read_db $build/5_1_grt.odb
+set_thread_count 4
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# M8 and M9 carry only the supply mesh
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_guides $build/route.guide
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  incr antenna_rounds
+}
+set antenna_nets [check_antennas -report_file $reports/route_antennas.rpt]
+
+if {![design_is_routed]} {
+  error "piccolo_hmac has unrouted nets"
+}
+
+write_db $build/5_route.odb
+
+set drc_file [open $reports/route_drc.rpt]
+set markers [regexp -all {violation type} [read $drc_file]]
+close $drc_file
+set report [open $reports/route.rpt w]
+puts $report "detailed route: $markers DRC markers, $antenna_nets antenna violations, $antenna_rounds antenna rounds"
+puts $report "instances [llength [$block getInsts]]"
+close $report
