@@ -100,6 +100,17 @@ runs that decided something are listed below the table.
      - ``-``
      - 68,673
      - 50.76% of 34,241 um²
+   * - r08
+     - ``hmac_slice``
+     - c1dcdf0
+     - detailed route, fill, GDS
+     - -27.3 (global route)
+     - -309.9 (global route)
+     - +20.1 SS, +9.6 FF (global route)
+     - 0
+     - 0
+     - 85,302
+     - ``-``
 
 Records
 -------
@@ -109,3 +120,4 @@ Records
 - r03: top placement with the slice views
 - r05: top placement after the slew and counter fixes
 - r06: first clock tree and routing of the slice
+- r08: first routed slice
