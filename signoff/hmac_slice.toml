@@ -1,5 +1,7 @@
 include = "signoff/hmac_slice.limits.toml"
 design = "designs/hmac_slice.json"
+# 85,000 placed instances with five SRAMs: every tool gets three times its default time
+patience = 3
 
 [vars]
 build = "build/hmac_slice"

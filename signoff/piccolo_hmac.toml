@@ -1,5 +1,7 @@
 include = ["signoff/piccolo_hmac.limits.toml", "power/piccolo_hmac_sources.toml"]
 design = "designs/piccolo_hmac.json"
+# about 224,000 instances over both levels: every tool gets six times its default time
+patience = 6
 related_clocks = [["clk", "cfg_clk"]]
 
 [files]
