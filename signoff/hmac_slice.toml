@@ -56,3 +56,8 @@ output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
+
+[[allow]]
+what = "constant_output"
+names = ["out_user[68]", "out_user[69]", "out_user[70]", "out_user[71]"]
+reason = "the verdict field is eight bits wide and its codes 0 to 9 fit in the low four, so the high four are always 0"

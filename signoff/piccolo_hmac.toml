@@ -43,6 +43,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and the chains are stitched after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["m_res_tuser[68]", "m_res_tuser[69]", "m_res_tuser[70]", "m_res_tuser[71]"]
+reason = "the verdict field is eight bits wide and its codes 0 to 9 fit in the low four, so the high four are always 0"
+
 [power]
 mode = "func"
 workload = "test=peak_workload"
