@@ -74,7 +74,7 @@ top-place: top-pdn
 SLICE_LIB_FAST ?= $(subst _slow.lib,_fast.lib,$(SLICE_LIB))
 SLICE_CLOCK_INSERTION ?= view
 SLICE_LAYOUT ?= build/hmac_slice/6_final.gds
-TOP_BACKEND_INPUTS := $(TOP_SETTINGS) constraints/piccolo_hmac $(SLICE_LIB) $(SLICE_LIB_FAST)
+TOP_BACKEND_INPUTS := $(TOP_SETTINGS) flow/piccolo_hmac/back_end.tcl constraints/piccolo_hmac $(SLICE_LIB) $(SLICE_LIB_FAST)
 TOP_BACKEND := env SLICE_LIB=$(SLICE_LIB) SLICE_LIB_FAST=$(SLICE_LIB_FAST) \
   SLICE_CLOCK_INSERTION=$(SLICE_CLOCK_INSERTION) TOP_BUILD=$(TOP_BUILD) openroad -threads 4 -no_splash -exit
 
@@ -98,7 +98,7 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(STAGE) $(TOP_BUILD)/stamps/route --in $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/route.guide $(TOP_SETTINGS) \
-	  flow/piccolo_hmac/route.tcl --out $(TOP_BUILD)/5_route.odb \
+	  flow/piccolo_hmac/back_end.tcl flow/piccolo_hmac/route.tcl --out $(TOP_BUILD)/5_route.odb \
 	  -- $(TOP_BACKEND) -log $(TOP_BUILD)/logs/route.log flow/piccolo_hmac/route.tcl
 
 # The technology file's LEF paths count from the DEF's folder, so it is written for $(TOP_BUILD).

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] back_end.tcl]
 read_db $build/place.odb
 
 read_both_corners
@@ -245,15 +246,16 @@ set config_offset [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival cfg
 set ::clock_tree_built 1
 read_sdc constraints/piccolo_hmac/func.sdc
 set_max_transition -clock_path $clock_slew_limit [all_clocks]
-detailed_placement -max_displacement $legalize_displacement
+legalize $block
 estimate_parasitics -placement
 
 # timing repair
+protect_clock_nets $block 1
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_setup_and_hold
-detailed_placement -max_displacement $legalize_displacement
+legalize $block
 check_placement -verbose
 global_connect
 

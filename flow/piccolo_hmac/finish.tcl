@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] back_end.tcl]
 read_db $build/5_route.odb
 set_thread_count 4
 

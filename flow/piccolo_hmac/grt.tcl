@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] back_end.tcl]
 read_db $build/4_cts.odb
 
 read_both_corners
@@ -26,18 +27,19 @@ pin_access
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 5 -verbose -allow_congestion
 
 # repair on global-route parasitics
+protect_clock_nets $block 1
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
-detailed_placement -max_displacement $legalize_displacement
+legalize $block
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_setup_and_hold
 global_route -start_incremental
-detailed_placement -max_displacement $legalize_displacement
+legalize $block
 global_route -end_incremental -allow_congestion
 check_placement -verbose
 

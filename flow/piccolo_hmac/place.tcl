@@ -11,6 +11,34 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# channel keep-outs
+# Cells that legalization pushed deep into a channel were joined to the spine and to each other by nets
+# that the router could only take straight across a slice, where the top has no horizontal layer. Each
+# channel is therefore blocked except for its end at the spine, and the port channel also keeps its end
+# at the south edge free for the port buffers. The end caps of the channel rows stay outside.
+set core [$block getCoreArea]
+set port_slices {u_slice_5 u_slice_6}
+set endcap_width [[[ord::get_db] findMaster $tap_cell] getWidth]
+set side [expr {int($macro_halo_x * $dbu) + $endcap_width}]
+foreach n {0 1 2 4 5 6} {
+  set west_slice u_slice_$n
+  set east_slice u_slice_[expr {$n + 1}]
+  set west [[$block findInst $west_slice] getBBox]
+  set east [[$block findInst $east_slice] getBBox]
+  set reach [expr {int($channel_reach * $dbu)}]
+  if {$n < 4} {
+    set y0 [expr {[$west yMin] + $reach}]
+    set y1 [$core yMax]
+  } else {
+    set y0 [$core yMin]
+    set y1 [expr {[$west yMax] - $reach}]
+    if {[list $west_slice $east_slice] eq $port_slices} {
+      set y0 [expr {$y0 + int($port_reach * $dbu)}]
+    }
+  }
+  odb::dbBlockage_create $block [expr {[$west xMax] + $side}] $y0 [expr {[$east xMin] - $side}] $y1
+}
+
 # global placement
 global_placement -timing_driven -density $place_density
 
@@ -18,7 +46,6 @@ global_placement -timing_driven -density $place_density
 # The chain starts and ends at its ports in the south channel under the middle of the spine. It runs
 # west through the south half of the spine, east through the north half and west again through the
 # south half, in strips one scan strip wide.
-set core [$block getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set port_x 0
 foreach port {scan_in[8] scan_out[8]} {
@@ -44,6 +71,28 @@ foreach inst [$block getInsts] {
   lappend flops [list $step [expr {$step % 2 ? -$y : $y}] $inst]
 }
 set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+
+# chain ends at the scan_out ports
+# Chains 0 to 7 leave their slices on a top flop each, taken from chain 8 where the port channel meets
+# the spine, so that every scan_out port is driven over one short wire and meets its output budget. Only
+# core clock flops outside the reset synchronizers qualify.
+set spine_south [[[$block findInst u_slice_5] getBBox] yMax]
+set config_flops [lmap cell [all_registers -clock cfg_clk -cells] {[sta::sta_to_db_inst $cell] getName}]
+set candidates {}
+foreach entry $flops {
+  set inst [lindex $entry 2]
+  set name [$inst getName]
+  if {[string match *_reset_sync/* $name] || $name in $config_flops} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend candidates [list [expr {abs($x - $port_x) + abs($y - $spine_south)}] $inst]
+}
+set end_flops [lmap entry [lrange [lsort -integer -index 0 $candidates] 0 7] {lindex $entry 1}]
+set flops [lmap entry $flops {
+  if {[lindex $entry 2] in $end_flops} continue
+  set entry
+}]
 
 # A reset synchronizer's two stages go on the chain back to back, first stage first, so the first
 # stage drives only its second stage and never ends the chain.
@@ -107,6 +156,21 @@ $scan_out_term connect $net
 set chain_length [llength $chain]
 puts "scan chain 8: $chain_length flops"
 
+foreach n {0 1 2 3 4 5 6 7} inst $end_flops {
+  set port_term [$block findBTerm "scan_out\[$n\]"]
+  set slice_net [$port_term getNet]
+  $port_term disconnect
+  [$inst findITerm SI] connect $slice_net
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$inst getName]_scan]
+    $output connect $net
+  }
+  $port_term connect $net
+  puts "scan chain $n ends on [$inst getName]"
+}
+
 # every endpoint constrained, no loop, every register clocked
 # This OpenSTA calls the reset synchronizers' first stages unconstrained, because set_max_delay from an
 # unclocked port gives them no clocked arrival. Those two are accepted and anything else stops the stage.
@@ -147,17 +211,18 @@ foreach master [lsort -unique $tie_masters] {
 # port buffers and electrical repair
 # The SDC holds scan_en and test_mode at 0, and the resizer leaves a constant net alone, so the case
 # analysis is lifted while the ports are buffered and the design repaired; both nets still need trees.
+protect_clock_nets $block 1
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement -max_displacement $legalize_displacement
+legalize $block
 
 # setup repair
 estimate_parasitics -placement
 repair_timing -setup
-detailed_placement -max_displacement $legalize_displacement
+legalize $block
 
 # final repair
 # The repairs put many buffers over the slices, and legalization moves them up to 90 um into a channel,
@@ -172,11 +237,12 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement -max_displacement $legalize_displacement
+legalize $block
 estimate_parasitics -placement
 repair_timing -setup -skip_buffering -skip_gate_cloning
-detailed_placement -max_displacement $legalize_displacement
+legalize $block
 unset_dont_touch $slice_scan_nets
+protect_clock_nets $block 0
 check_placement -verbose
 
 # Hold waits for the clock tree. That stage must repair it twice, with func.sdc and then in a session

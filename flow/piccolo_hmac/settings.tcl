@@ -39,69 +39,85 @@ set scan_strip_width 5.4
 set place_density 0.70
 # half a slice width and more, so a cell that global placement leaves over a slice reaches a channel
 set legalize_displacement 100
+# channel ends left open to placement, at the spine and, in the port channel, at the south edge
+set channel_reach 20.0
+set port_reach 15.0
 
-# clock tree
-set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set slice_clock_buffer BUFx16f_ASAP7_75t_L
-set clock_slew_limit 60
-set config_delay_buffer BUFx4_ASAP7_75t_L
-set config_stage_guess 30.0
-set setup_margin 5
-# flat timing reads hold inside a slice a few picoseconds worse than the slice alone
-set hold_margin 10
-set hold_buffer_percent 30
-
-# routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
-# slow and fast corners
-# Setup is repaired at the slow corner and hold at both, so the two are loaded together,
-# each with the slice view of its own corner.
-proc read_both_corners {} {
-  global platform
-  define_corners slow fast
-  source $platform/liberty_suppressions.tcl
-  foreach {corner tag slice_view} [list slow SS $::env(SLICE_LIB) fast FF $::env(SLICE_LIB_FAST)] {
-    foreach vt {L R SL} {
-      foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty -corner $corner \
-          [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib*]] 0]
+# nets of both clock trees, from the ports through buffers, the config clock mux and the clock gates
+proc clock_nets {block} {
+  set found [dict create]
+  set pending [lmap port {clk cfg_clk} {[$block findBTerm $port] getNet}]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "ENA"} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|HB|ICG)} $master] || [string match *clock_mux* [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
       }
     }
-    read_liberty -corner $corner $slice_view
+  }
+  return [dict values $found]
+}
+
+# Buffers that repair puts on a clock net move its sinks away from the tree's balance, and ahead of the
+# tree they would split the net that the tree builder starts from, so the clock nets are dont_touch
+# while the design is repaired.
+proc protect_clock_nets {block on} {
+  foreach net [clock_nets $block] {
+    $net setDoNotTouch $on
   }
 }
 
-# The timing passes of the back-end stages, shared by the clock tree and global route. The
-# functional constraints hold scan_en at 0, which hides the scan inputs' hold checks, so a second
-# hold pass runs with the case lifted and repairs the shift paths too. That pass can reach its
-# buffer cap (RSZ-0060), and the stage then goes on, with what is left shown in its report.
-proc repair_setup_and_hold {} {
-  global setup_margin hold_margin hold_buffer_percent
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  unset_case_analysis [get_ports scan_en]
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-    puts "hold repair of the shift paths stopped: $message"
+# legalization
+# A repair buffer left over a slice or a blocked channel part can lie further from a free row than the
+# legalizer searches, so it is first moved to the keep-out's edge on the spine side.
+proc legalize {block} {
+  global legalize_displacement
+  set core [$block getCoreArea]
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend keepouts [$inst getBBox]
+    }
   }
-  set_case_analysis 0 [get_ports scan_en]
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend keepouts [$blockage getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $keepouts {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        if {[$box yMin] > $middle_y} {
+          set y [expr {[$box yMin] - [[$inst getMaster] getHeight]}]
+        } else {
+          set y [$box yMax]
+        }
+        $inst setLocation $x $y
+        incr moved
+        break
+      }
+    }
+  }
+  puts "legalize: $moved cells moved out of keep-outs"
+  detailed_placement -max_displacement $legalize_displacement
 }
 
-proc write_timing_summary {file_name} {
-  set report [open $file_name w]
-  puts $report [format "setup WNS %.1f ps, TNS %.1f ps at SS, %.1f ps at FF" \
-    [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
-    [sta::worst_slack -corner fast -max]]
-  puts $report [format "hold WNS %.1f ps at SS, %.1f ps at FF" \
-    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
-  unset_case_analysis [get_ports scan_en]
-  puts $report [format "hold WNS with scan_en free %.1f ps at SS, %.1f ps at FF" \
-    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
-  set_case_analysis 0 [get_ports scan_en]
-  set violators [sta::max_slew_violation_count]
-  puts $report "instances [llength [[ord::get_db_block] getInsts]], slew violations $violators"
-  close $report
-}

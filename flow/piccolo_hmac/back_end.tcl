@@ -1,0 +1,96 @@
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set slice_clock_buffer BUFx16f_ASAP7_75t_L
+set clock_slew_limit 60
+set config_delay_buffer BUFx4_ASAP7_75t_L
+set config_stage_guess 30.0
+set setup_margin 5
+# flat timing reads hold inside a slice a few picoseconds worse than the slice alone
+set hold_margin 10
+set hold_buffer_percent 30
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# slow and fast corners
+# Setup is repaired at the slow corner and hold at both, so the two are loaded together,
+# each with the slice view of its own corner.
+proc read_both_corners {} {
+  global platform
+  define_corners slow fast
+  source $platform/liberty_suppressions.tcl
+  foreach {corner tag slice_view} [list slow SS $::env(SLICE_LIB) fast FF $::env(SLICE_LIB_FAST)] {
+    foreach vt {L R SL} {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty -corner $corner \
+          [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib*]] 0]
+      }
+    }
+    read_liberty -corner $corner $slice_view
+  }
+}
+
+# scan inputs on shared drivers
+# A chain link whose driver also feeds logic gets hold buffers only as far as that logic's setup allows,
+# so each SI pin still short after a hold pass gets a buffer of its own before the next pass.
+proc isolate_short_scan_inputs {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/SI"]
+    if {[get_property $pin slack_min] < 0} {
+      insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name scan_isolation_$count -net_name scan_isolation_$count
+      incr count
+    }
+  }
+  puts "scan isolation: $count SI pins got a buffer of their own"
+  return $count
+}
+
+# The timing passes of the back-end stages, shared by the clock tree and global route. Clock gates are
+# never cloned, because a clone's gated clock would leave the tree unbalanced. Setup repair leaves slew
+# behind on the nets it reroutes, so the design is repaired once more before hold.
+# Hold is repaired with scan_en at 0, as in mode func, and then at 1, as in mode shift, because the SI
+# checks differ with SE. Left free, scan_en adds hold checks from its port to every SE pin that no mode
+# times, and the repair stalls on them.
+proc repair_setup_and_hold {} {
+  global setup_margin hold_margin hold_buffer_percent
+  set block [ord::get_db_block]
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -repair_tns 100
+  repair_design
+
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  if {[isolate_short_scan_inputs $block]} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  }
+
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+proc write_timing_summary {file_name} {
+  set report [open $file_name w]
+  puts $report [format "setup WNS %.1f ps, TNS %.1f ps at SS, %.1f ps at FF" \
+    [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner fast -max]]
+  puts $report [format "hold WNS %.1f ps at SS, %.1f ps at FF" \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_en]
+  puts $report [format "hold WNS with scan_en at 1 %.1f ps at SS, %.1f ps at FF" \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+  set violators [sta::max_slew_violation_count]
+  puts $report "instances [llength [[ord::get_db_block] getInsts]], slew violations $violators"
+  close $report
+}
