@@ -61,3 +61,11 @@ against = "mean"
 what = "constant_output"
 names = ["out_user[68]", "out_user[69]", "out_user[70]", "out_user[71]"]
 reason = "the verdict field is eight bits wide and its codes 0 to 9 fit in the low four, so the high four are always 0"
+
+[[retimed]]
+registers = ["engine[*].u_engine.stage1_bank_n[518]", "engine[*].u_engine.stage2_bank_n[678]", "engine[*].u_engine.stage2_bank_n[742]", "engine[*].u_engine.stage2_bank_n[806]"]
+reason = "each of these bank bits holds the complement of bit 0 of a carry-save carry word, which the shift left by one clears, so every value they load is 1 and synthesis replaces the flops with a constant 1. The banks have no reset, and the flops differ from the constant only before their first load."
+
+[[retimed]]
+registers = ["u_builder.message_bits[4]", "u_builder.message_bits[5]"]
+reason = "the message length is 816 bits plus a multiple of 128, so bits 4 and 5 always load 1 and synthesis replaces both flops with a constant 1. The register has no reset and differs from the constant only before the first job is loaded."
