@@ -97,7 +97,7 @@ slice-eco: slice-route
 
 slice-finish: slice-eco
 	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/finish --in $(SLICE_BUILD)/5_eco.odb $(SLICE_TCL) flow/hmac_slice/finish.tcl \
-	  --out $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def \
+	  --out $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/views/hmac_slice.lef \
 	  -- $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/finish.log flow/hmac_slice/finish.tcl
 	mkdir -p $(SLICE_BUILD)/objects
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

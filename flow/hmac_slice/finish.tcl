@@ -20,6 +20,16 @@ foreach net {VDD VSS} {
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
+# abstract for the top
+# The M6 keep-out only steers the slice's own router, so it is removed in
+# this session and the abstract shows the top the band's free tracks.
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+write_abstract_lef $build_dir/views/hmac_slice.lef
+
 # utilization as the floorplan counts it: cells, taps and macros over the core
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]

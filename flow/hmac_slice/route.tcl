@@ -24,17 +24,6 @@ if {![design_is_routed]} {
 
 write_db $build_dir/5_route.odb
 
-# abstract for the top
-# Written from the routed database, since fill changes no shape that the top
-# sees, so the top can be floorplanned while the slice is finished. The M6
-# keep-out only steers the slice's own router and is removed in this session.
-foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-write_abstract_lef $build_dir/views/hmac_slice.lef
-
 set drc_file [open $report_dir/route_drc.rpt]
 set markers [regexp -all {violation type} [read $drc_file]]
 close $drc_file
