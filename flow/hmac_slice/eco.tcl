@@ -14,9 +14,8 @@ set_thread_count 8
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # parasitics of the routed wires
-# Hold read +9.6 ps at FF on global-route parasitics and -46.1 ps once
-# extracted, mostly at SRAM inputs, so the last hold repair works on
-# extracted parasitics.
+# Hold read +9.6 ps at FF on global-route parasitics and -4.7 ps once
+# extracted, so the last repairs work on extracted parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 file mkdir $build_dir/objects
@@ -39,62 +38,41 @@ proc hold_summary {label} {
 set before_line [hold_summary "routed"]
 puts $before_line
 
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
-}
+# ports, slew and setup
+# The first sign-off run found 91 ports wired straight to logic, 58 pins
+# over the 320 ps slew limit on the output stage's select nets, and output
+# setup 34.5 ps short on out_data. Every port gets a buffer of its own.
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -setup_margin 5 -skip_pin_swap
 
-# hold repair, as in the clock tree and global route stages
-global_route -start_incremental
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+# hold, as in the clock tree and global route stages
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 if {[isolate_short_scan_inputs $block]} {
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 }
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
-# legalize the new cells only
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+join_fence_groups $block
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
-
-# reroute every net with a new or moved pin
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set rerouted 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
-global_route -end_incremental
 global_connect
+
+# full reroute
+# Rerouting only the touched nets left pins off their old wires, so every
+# signal wire is removed and both routers run again; at 85,000 instances
+# that takes about 45 minutes on 8 threads.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_global_routing_layer_adjustment M2-M6 0.10
+global_route -congestion_report_file $report_dir/eco_congestion.rpt -congestion_iterations 50
 
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
@@ -115,7 +93,7 @@ close $drc_file
 set report [open $report_dir/eco.rpt w]
 puts $report $before_line
 puts $report [hold_summary "after the eco"]
-puts $report "[dict size $touched] nets rerouted, $markers DRC markers, $antenna_nets antenna violations"
+puts $report "$markers DRC markers, $antenna_nets antenna violations"
 puts $report "instances [llength [$block getInsts]]"
 close $report
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $report_dir/eco.rpt
