@@ -4,6 +4,9 @@ design = "designs/piccolo_hmac.json"
 patience = 6
 related_clocks = [["clk", "cfg_clk"]]
 
+[vars]
+slice = "build/hmac_slice"
+
 [files]
 synth = "build/piccolo_hmac/1_synth.v"
 odb = "build/piccolo_hmac/6_final.odb"
@@ -27,9 +30,9 @@ model = ["sim/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "hmac_slice"
-lef = "build/hmac_slice/views/hmac_slice.lef"
-gds = "build/hmac_slice/6_final.gds"
-lib = { slow = "build/hmac_slice/views/hmac_slice_slow.lib", typical = "build/hmac_slice/views/hmac_slice_typical.lib", fast = "build/hmac_slice/views/hmac_slice_fast.lib" }
+lef = "$slice/views/hmac_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/views/hmac_slice_slow.lib", typical = "$slice/views/hmac_slice_typical.lib", fast = "$slice/views/hmac_slice_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
