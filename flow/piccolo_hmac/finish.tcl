@@ -8,6 +8,14 @@ set dbu [$block getDefUnits]
 set reports $build/reports
 file mkdir $reports
 
+# The channel keep-outs are lifted first, because they only steered placement, and the rows under them
+# must be filled like any other.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Only plain fillers go in after routing, because decaps add metal that can break spacing to wires
 # already in place.
 set fillers {}

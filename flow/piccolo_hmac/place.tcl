@@ -245,8 +245,7 @@ unset_dont_touch $slice_scan_nets
 protect_clock_nets $block 0
 check_placement -verbose
 
-# Hold waits for the clock tree. That stage must repair it twice, with func.sdc and then in a session
-# that reads shift.sdc, because the chain hops and the shift clock see the tree's skew differently.
+# hold waits for the clock tree
 
 # supply
 global_connect

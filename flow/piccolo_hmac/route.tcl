@@ -12,7 +12,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_guides $build/route.guide
 
 # detailed route
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The search stops after 30 iterations, so that the stage always ends with a database whose markers
+# can be read. The slice routed clean in 10.
+set route_iterations 30
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
 
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
