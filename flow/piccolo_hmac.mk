@@ -101,7 +101,8 @@ top-route: top-grt
 	  flow/piccolo_hmac/back_end.tcl flow/piccolo_hmac/route.tcl --out $(TOP_BUILD)/5_route.odb \
 	  -- $(TOP_BACKEND) -log $(TOP_BUILD)/logs/route.log flow/piccolo_hmac/route.tcl
 
-# The technology file's LEF paths count from the DEF's folder, so it is written for $(TOP_BUILD).
+# The technology file's LEF paths count from the DEF's folder, so it is written for $(TOP_BUILD). The
+# slice's SRAM cells have no layout in the platform, so the merge lets them stay empty as the slice's does.
 top-finish: top-route
 	$(STAGE) $(TOP_BUILD)/stamps/finish --in $(TOP_BUILD)/5_route.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/finish.tcl \
 	  --out $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def \
@@ -111,7 +112,7 @@ top-finish: top-route
 	  --output $(TOP_LYT) --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
 	$(STAGE) $(TOP_BUILD)/stamps/gds --in $(TOP_BUILD)/6_final.def $(TOP_LYT) $(TOP_GDS_INPUTS) \
 	  --out $(TOP_BUILD)/6_final.gds \
-	  -- klayout -zz -rd design_name=piccolo_hmac \
+	  -- env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=piccolo_hmac \
 	    -rd in_def=$$(realpath $(TOP_BUILD))/6_final.def -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file= \
 	    -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_LYT) -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py
