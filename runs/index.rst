@@ -103,14 +103,25 @@ runs that decided something are listed below the table.
    * - r08
      - ``hmac_slice``
      - c1dcdf0
-     - detailed route, fill, GDS
-     - -27.3 (global route)
-     - -309.9 (global route)
-     - +20.1 SS, +9.6 FF (global route)
+     - GDS, full sign-off (FAIL, 21 passed)
+     - -34.5 (output ports, sign-off)
+     - -564.6 (output ports, sign-off)
+     - -4.7 FF (sign-off)
      - 0
      - 0
      - 85,302
      - ``-``
+   * - r10
+     - ``hmac_slice``
+     - b602347, finished by hand in its own folder
+     - ECO, GDS, full sign-off (FAIL)
+     - -94.1 (output ports, sign-off)
+     - -7,441 (output ports, sign-off)
+     - -0.6 FF (sign-off)
+     - 0
+     - 0
+     - 86,204
+     - 55.06% of 34,241 um²
 
 Records
 -------
@@ -121,3 +132,4 @@ Records
 - r05: top placement after the slew and counter fixes
 - r06: first clock tree and routing of the slice
 - r08: first routed slice
+- r10: slice ECO and full sign-off
