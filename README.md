@@ -8,38 +8,39 @@ ASAP7 at 1.19 GHz as a top level, `piccolo_hmac`, with eight copies of one
 hardened partition, `hmac_slice`, each holding two SHA-256 engines of two
 interleaved contexts and five SRAMs.
 
-![Placed hmac_slice](doc/images/hmac_slice_place.png)
+![Routed hmac_slice](doc/images/hmac_slice_routed.png)
 
-The placed slice (run r04): four fakeram7_64x256 along the north edge in two
+The routed slice (run r10): four fakeram7_64x256 along the north edge in two
 facing pairs, the 64x28 tag memory in the key pair's channel, the engines in
 fences on either side and every pin on the spine-facing south edge. The
-placed top is in `doc/images/piccolo_hmac_place.png`.
+placed slice and top are in `doc/images/`.
 
-**Status: not signed off.** Both levels are placed within the timing goal of
-placement, and the function checks, mutants, coverage and early constraint
-checks pass. The clock tree, routing, GDS and full `signoff` runs are not
-complete at either level, so no sign-off check on a layout has been passed.
-The slice has a clock tree and a global route without overflow (run r06),
-and its detailed route had not converged when these figures were taken.
-Open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 0684d07; a later RTL
+change needs a reason from a report, a review or a failing test. The slice is
+routed to GDS and has had two full `signoff` runs (runs r08 and r10). The
+last one passes the function, logic, layout and deck checks, DRC and LVS
+among them, and fails on output-port setup, slew, clock skew at port
+registers and static IR drop, which stand in `signoff/pending` with their
+figures. The top is placed, clock-tree built and being routed with the
+routed slice's views (run r09); no full `signoff` run of the top exists yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slice placed | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty; placement within 5% of the period | WNS +18.8 ps, TNS 0, ideal clocks | run r07 |
-| Core clock, top placed | as above | WNS +2.8 ps, TNS 0, ideal clocks | run r05 |
-| Throughput, sustained four-SID headers | at most 13.0 cycles per header | 12.37 cycles (`FIGURE packet_interval_cycles`) | bench `+test=sustained`, commit abded16 |
-| Slice utilization | 54% on the final layout | 50.76% placed, 53.8% projected at r04 (estimate) | runs r04, r07 |
+| Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | internal setup -2.6 ps (one endpoint), output ports -94.1 ps (231 of 649), hold -0.6 ps at FF (one SRAM pin) | `signoff`, run r10 |
+| Core clock, top placed | as above | WNS +0.5 ps, ideal clocks | run r09 |
+| Throughput, sustained four-SID headers | at most 13.0 cycles per header | 12.37 cycles (`FIGURE packet_interval_cycles`) | bench `+test=sustained` |
+| Slice utilization | 54% on the final layout, within one point | 55.06% | run r10 |
 | Channels between slices | at most 12 um | 11.232 um | run r03 |
 | M6 band for the top's buses | one third of the slice's M6 tracks | 1,014 free tracks for 1,012 needed | run r02, floorplan check |
-| SLVT share | at most 35% of instances | slice 27.5% (r04), top 23.6% (r03), placed | `make slvt-share` on the placed databases |
+| SLVT share | at most 35% of instances | slice 21.96% of standard cells (final layout), top 23.6% (placed, r03) | `make slvt-share`, runs r10 and r03 |
 | Mutants | 26 of 30 and 14 of 20 | top 29 and 18, slice 30 and 18 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 100% | `signoff --only coverage` |
-| Static IR drop | 3% per rail at 1.25 times peak power | not run (no routed layout) | |
-| Setup and hold, every mode and corner, extracted | no negative slack | not run (no routed layout) | |
-| DRC, LVS, antennas | clean | not run | |
-| Sign-off | SIGNOFF PASS at both levels | not reached | |
+| Static IR drop, slice share | 0.6% per rail | 1.16% VDD, 1.25% VSS (estimate: SRAM power from Liberty) | `signoff`, run r10 |
+| Static IR drop, both levels | 3% per rail at 1.25 times peak power | not run (no routed top) | |
+| DRC, LVS | clean | slice clean | `signoff`, run r10 |
+| Sign-off | SIGNOFF PASS at both levels | slice: 23 checks pass, `ir`, `slack`, `clocks` and `electrical` fail and are pending; top not run | run r10 |
 
 ## Building
 
@@ -47,9 +48,11 @@ The repository builds from its own checkout with the installed tools.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model and own-check tests, engine unit test, `signoff` design, bench and mutants at both levels, the slice flow through placement with its flow gates, early sign-off at both levels, and the floorplan check |
+| `make ci` | The test command: model and own-check tests, engine unit test, `signoff` design, bench, mutants and coverage at both levels, the slice flow through placement with its flow gates, early sign-off at both levels, and the floorplan check, three steps at a time |
 | `make slice-place`, `make top-place` | Synthesis, floorplan, scan swap, power grid and placement of one level, saving a database after each stage under `build/` |
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make slice-finish`, `make top-finish` | The rest of each level: clock tree, global route, detailed route, the slice's hold and port ECO on extracted parasitics, fill, GDS, layout picture and the slice's routed views |
+| `make signoff` | Every level from its sources to GDS, `signoff run` in full at `hmac_slice` and then at `piccolo_hmac`, then the own checks and the floorplan checks; it fails on anything short of SIGNOFF PASS. It takes hours and is not part of CI |
+| `make bench`, `make coverage` | `signoff run --only lock,design,bench` or `--only coverage` at both levels |
 | `make own-checks` | The project's own checks: scan shift, four-state reset simulation, SLVT share, clock-tree slew, flat timing, IR sum |
 
 A stage reruns when the content of its inputs changes, not their dates, so a
@@ -82,14 +85,23 @@ a cache folder.
 
 ## Open items
 
-- The slice is about 2.6 times and the top about 3.9 times the planned
-  instance counts (estimates of 26,000 and 16,000). The slice keeps two
-  engines, the minimum for the throughput target (run r01).
-- Clock tree, routing, GDS, extraction, the hand-off views and the full
-  `signoff` runs are not done at either level.
-- The top has 25 slew violations at placement (run r05), and its first
-  merge stage keeps gates that only see the constant inputs of the chain's
-  west end.
+- Slice output ports miss setup by up to 94.1 ps: the output stage selects
+  one of eight ROB slots for all 649 output bits after the head pointer,
+  with no register at the ports. This needs an RTL change to the output
+  stage (a registered output beat), which the sign-off report gives as the
+  reason after the freeze.
+- Slice static IR drop is 1.16% and 1.25% against 0.6%, worst at the tag
+  SRAM on the north edge, and three key-store port registers are clocked
+  about 58 ps after the mean of the port registers against 42 ps. Both need
+  a new slice grid or tree and so a full slice rebuild.
+- Slice utilization is 55.06%, 0.06 points over its window, after the ECO's
+  port and hold buffers; the clock tree spreads 161 ps at SS, which costs
+  about 14,000 hold buffers.
+- The top has no routed database, GDS or full `signoff` run yet, so flat
+  timing, the IR sum over both levels and the top's scan shift have not run.
+- The slice and top are about 3.3 and 3.7 times the planned instance
+  counts (estimates of 26,000 and 16,000). The slice keeps two engines, the
+  minimum for the throughput target (run r01).
 - Survivors that no port-level test can reach are listed in "Verification".
-- `make ci` takes longer than the 20 minutes aimed at, because it places the
-  full slice.
+- `make ci` runs its steps three at a time; the last full run before that
+  change took about 26 minutes, over the 20 minutes aimed at.
