@@ -42,7 +42,10 @@ coverage:
 
 # placed-design checks
 
-early: slice-place top-synth
+# the top's synthesis is given the slice abstract that slice-place writes, so it
+# runs after it even under make -j
+early: slice-place
+	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/hmac_slice.toml --early $(BUILD)/hmac_slice/3_place.odb --out $(BUILD)/signoff/early_hmac_slice
 	$(SIGNOFF) run signoff/piccolo_hmac.toml --early $(BUILD)/piccolo_hmac/1_synth.v --out $(BUILD)/signoff/early_piccolo_hmac
 
