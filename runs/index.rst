@@ -111,6 +111,17 @@ runs that decided something are listed below the table.
      - 0
      - 85,302
      - ``-``
+   * - r09
+     - ``piccolo_hmac``
+     - c05407c, routing stages as in 102a942
+     - detailed route, stopped in its first iteration
+     - -84.4 (clock tree), -153.4 (global route)
+     - -261.6 (clock tree), -17,518.4 (global route)
+     - +10.3 SS, +6.4 FF (clock tree), -37.7 SS, -83.6 FF (global route)
+     - 1,503
+     - 58,844 at 80% of the first iteration
+     - 72,563
+     - ``-``
    * - r10
      - ``hmac_slice``
      - b602347, finished by hand in its own folder
@@ -132,4 +143,5 @@ Records
 - r05: top placement after the slew and counter fixes
 - r06: first clock tree and routing of the slice
 - r08: first routed slice
+- r09: first top run into detailed route
 - r10: slice ECO and full sign-off

@@ -53,8 +53,8 @@ proc isolate_short_scan_inputs {block} {
   return $count
 }
 
-# The timing passes of the back-end stages, shared by the clock tree and global route. Clock gates are
-# never cloned, because a clone's gated clock would leave the tree unbalanced. Setup repair leaves slew
+# The timing passes after the clock tree. Clock gates are never cloned, because a clone's gated clock
+# would leave the tree unbalanced. Setup repair leaves slew
 # behind on the nets it reroutes, so the design is repaired once more before hold.
 # Hold is repaired with scan_en at 0, as in mode func, and then at 1, as in mode shift, because the SI
 # checks differ with SE. Left free, scan_en adds hold checks from its port to every SE pin that no mode
