@@ -21,15 +21,18 @@ routed to GDS and has had two full `signoff` runs (runs r08 and r10). The
 last one passes the function, logic, layout and deck checks, DRC and LVS
 among them, and fails on output-port setup, slew, clock skew at port
 registers and static IR drop, which stand in `signoff/pending` with their
-figures. The top is placed, clock-tree built and being routed with the
-routed slice's views (run r09); no full `signoff` run of the top exists yet.
+figures. The top is placed and has a clock tree and a global route on the
+routed slice's views (run r09), but global route leaves 1,503 overflow in
+the slices' M6 band, mostly under the top's supply shapes, and detailed route
+was stopped in its first iteration. No routed top, top GDS or full `signoff`
+run of the top exists yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | internal setup -2.6 ps (one endpoint), output ports -94.1 ps (231 of 649), hold -0.6 ps at FF (one SRAM pin) | `signoff`, run r10 |
-| Core clock, top placed | as above | WNS +0.5 ps, ideal clocks | run r09 |
+| Core clock, top | as above | +0.5 ps placed with ideal clocks, -84.4 ps after the clock tree, -153.4 ps on global-route parasitics | run r09 |
 | Throughput, sustained four-SID headers | at most 13.0 cycles per header | 12.37 cycles (`FIGURE packet_interval_cycles`) | bench `+test=sustained` |
 | Slice utilization | 54% on the final layout, within one point | 55.06% | run r10 |
 | Channels between slices | at most 12 um | 11.232 um | run r03 |
