@@ -214,3 +214,18 @@ Not run or not checked
 - The top was built on the slice views written from the slice's detailed
   route. The slice flow now writes them after its ECO, so the top must be
   rebuilt on the new views.
+
+Partial sign-off on the unrouted database
+-----------------------------------------
+
+``signoff run --only structure,crossings,placement,macros,grid,sdc,constrained,exceptions``
+ran on the global-route database written as ``6_final.odb``, with the
+slice's final views (``-D slice=build/hmac_slice_final``). The timing checks
+stopped at extraction (``extraction found no routed net``). The structure
+check named two constant response bits (``s_axil_bresp[0]``,
+``s_axil_rresp[0]``, since listed as allowed), a second driver on every
+``scan_out`` port (the stitched chain end beside the RTL's tie), and an
+undriven B1 pin on a placement clone of the configuration clock mux. The
+crossings check named 40 unlisted crossings: ``scan_in[7]`` into
+``u_slice_7.scan_in``, and the slices' constant ``out_user[71:68]``, for which
+the slice views give no timing arc. All of these are open.

@@ -48,8 +48,8 @@ reason = "flops are swapped to scan flops after the floorplan and the chains are
 
 [[allow]]
 what = "constant_output"
-names = ["m_res_tuser[68]", "m_res_tuser[69]", "m_res_tuser[70]", "m_res_tuser[71]"]
-reason = "the verdict field is eight bits wide and its codes 0 to 9 fit in the low four, so the high four are always 0"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
 
 [power]
 mode = "func"
