@@ -223,8 +223,8 @@ ran on the global-route database written as ``6_final.odb``, with the
 slice's final views (``-D slice=build/hmac_slice_final``). The timing checks
 stopped at extraction (``extraction found no routed net``). The structure
 check named two constant response bits (``s_axil_bresp[0]``,
-``s_axil_rresp[0]``, since listed as allowed), a second driver on every
-``scan_out`` port (the stitched chain end beside the RTL's tie), and an
+``s_axil_rresp[0]``, since listed as allowed), drivers that can fight on every
+``scan_out`` port (cause not traced yet), and an
 undriven B1 pin on a placement clone of the configuration clock mux. The
 crossings check named 40 unlisted crossings: ``scan_in[7]`` into
 ``u_slice_7.scan_in``, and the slices' constant ``out_user[71:68]``, for which
