@@ -225,7 +225,10 @@ stopped at extraction (``extraction found no routed net``). The structure
 check named two constant response bits (``s_axil_bresp[0]``,
 ``s_axil_rresp[0]``, since listed as allowed), drivers that can fight on every
 ``scan_out`` port (cause not traced yet), and an
-undriven B1 pin on a placement clone of the configuration clock mux. The
+undriven B1 pin on a placement clone of the configuration clock mux.
+Placement and grid passed on that database. The macros check found the
+slice abstract that the top was built with different from the final one in
+11 obstruction layers, because the top was built before the slice's ECO. The
 crossings check named 40 unlisted crossings: ``scan_in[7]`` into
 ``u_slice_7.scan_in``, and the slices' constant ``out_user[71:68]``, for which
 the slice views give no timing arc. All of these are open.
