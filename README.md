@@ -106,5 +106,6 @@ a cache folder.
   counts (estimates of 26,000 and 16,000). The slice keeps two engines, the
   minimum for the throughput target (run r01).
 - Survivors that no port-level test can reach are listed in "Verification".
-- `make ci` runs its steps three at a time; the last full run before that
-  change took about 26 minutes, over the 20 minutes aimed at.
+- `make ci` runs its steps three at a time. A run of `.ci/run` in a fresh
+  clone at commit a8844dd took about 24 minutes while layout runs shared the
+  machine, over the 20 minutes aimed at.
