@@ -1,0 +1,325 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/hold.tcl
+read_db $build_dir/5_eco.odb
+
+read_both_corners
+set ::clock_tree_built 1
+read_sdc $sdc_dir/func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_thread_count 8
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Second ECO on the routed and rerouted layout: clock pins and setup
+# The first ECO reroutes every wire, and on the new wires of run r11 setup
+# missed by 23.2 ps at SS on 50 engine endpoints behind a net of fanout 85,
+# one port register (the scan chain's last flop) was clocked 42.1 ps after
+# the port registers' mean, and 23 clock pins on the level-2 net that the
+# clock tree stage had moved late port registers onto were over the clock
+# slew limit. This stage repairs all three on extracted parasitics; only the
+# changed nets get new global routes, and every net is routed again along
+# its guide, so that the wires change as little as the router allows.
+define_process_corner -ext_model_index 0 X
+proc extract_both {name} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/objects/$name.spef
+  read_spef -corner slow $build_dir/objects/$name.spef
+  read_spef -corner fast $build_dir/objects/$name.spef
+}
+file mkdir $build_dir/objects
+extract_both 5_eco
+
+proc timing_line {label} {
+  set line [format "%s: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at SS, %.1f ps at FF with scan_en at 0" \
+    $label [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_en]
+  append line [format ", %.1f ps at SS, %.1f ps at FF at 1" \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+  return $line
+}
+set report_lines [list [timing_line "before"]]
+
+# snapshot of every instance, to find what the repairs change
+proc instance_state {inst} {
+  set nets [lmap iterm [$inst getITerms] {
+    expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}
+  }]
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [instance_state $inst]
+}
+
+global_route -start_incremental
+
+# clock-pin slew
+# A clock net that drives both tree buffers and register clock pins got its
+# registers from the clock tree stage's move. Where a pin on such a net is
+# over the tree's limit at SS, its register pins go to a new buffer at their
+# centre, fed from the net one level up, so that they keep about the arrival
+# that the move gave them.
+set clock_slew_limit 60.0
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet [pin_name $iterm]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+  }
+  return $worst
+}
+
+set split_nets 0
+set split_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match clkbuf* [[$iterm getInst] getName]]} {
+      incr buffers
+    } elseif {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers || ![llength $registers] || [worst_sink_slew $net] <= $clock_slew_limit} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre [list [expr {$sum_x / [llength $registers] / $dbu}] [expr {$sum_y / [llength $registers] / $dbu}]]
+  set slew [worst_sink_slew $net]
+  insert_buffer -load_pins [lmap iterm $registers {pin_name $iterm}] -buffer_cell BUFx12f_ASAP7_75t_L \
+    -location $centre -buffer_name clock_split_$split_nets -net_name clock_split_$split_nets
+  # insert_buffer may append a number to the names it is given, so the new
+  # buffer is found as the driver of the registers' new net
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set split [[driver_iterm [[lindex $registers 0] getNet]] getInst]
+  [$split findITerm A] disconnect
+  [$split findITerm A] connect $parent
+  lappend report_lines [format "clock slew: %s (%.1f ps at SS) gave %d register pins to %s, fed from %s" \
+    [$net getName] $slew [llength $registers] [$split getName] [$parent getName]]
+  incr split_nets
+  incr split_pins [llength $registers]
+}
+
+# late port registers
+# Port budgets count from the mean clock of the registers at the ports. A
+# port register still more than 30 ps behind that mean on the routed wires
+# moves one level up its branch, where the net one level up has room for it.
+set port_skew_keep 30.0
+# The clock and the inputs that the modes hold constant are left out.
+set data_inputs [lmap port [all_inputs] {
+  expr {[get_full_name $port] in {clk scan_en test_mode} ? [continue] : $port}
+}]
+# Registers at the ports: the startpoints behind the outputs and the
+# endpoints behind the data inputs, each named by its clock pin
+set port_register_pins [dict create]
+foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
+    [get_fanout -from $data_inputs -endpoints_only -flat]] {
+  set name [get_full_name $pin]
+  if {[regexp {^(.*)/(CLK|D|SI|SE|QN)$} $name -> inst_name]} {
+    set clock_pin [get_pins -quiet $inst_name/CLK]
+    if {$clock_pin ne ""} {
+      dict set port_register_pins $inst_name/CLK $clock_pin
+    }
+  }
+}
+set arrivals [dict create]
+dict for {name pin} $port_register_pins {
+  dict set arrivals $name [get_property $pin arrival_max_rise]
+}
+set mean [expr {[tcl::mathop::+ 0.0 {*}[dict values $arrivals]] / max(1, [dict size $arrivals])}]
+set moved 0
+foreach name [dict keys $arrivals] {
+  set late [expr {[dict get $arrivals $name] - $mean}]
+  if {$late <= $port_skew_keep} {
+    continue
+  }
+  set clock_pin [sta::sta_to_db_pin [dict get $port_register_pins $name]]
+  set inst_name [[$clock_pin getInst] getName]
+  set driver [driver_iterm [$clock_pin getNet]]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    lappend report_lines [format "port register %s: %.1f ps late, behind %s, not moved" $inst_name $late \
+      [expr {$driver eq "NULL" ? "no driver" : [[$driver getInst] getName]}]]
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set parent_driver [driver_iterm $parent]
+  lassign [$clock_pin getAvgXY] found x y
+  lassign [$parent_driver getAvgXY] found px py
+  set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+  set registers 0
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkbuf* [[$iterm getInst] getName]]} {
+      incr registers
+    }
+  }
+  if {$distance > 40.0 || $registers >= 4} {
+    lappend report_lines [format "port register %s: %.1f ps late, %.1f um from %s with %d registers, not moved" \
+      $inst_name $late $distance [$parent getName] $registers]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  lappend report_lines [format "port register %s: %.1f ps late, moved onto %s" $inst_name $late [$parent getName]]
+  incr moved
+}
+lappend report_lines [format "port registers: %d, mean clock %.1f ps at SS, %d moved" [dict size $arrivals] $mean $moved]
+
+# setup and hold
+# The repairs read the extracted wires; each net that they change is
+# estimated. Setup gets 10 ps in hand for the reroute of the changed nets.
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_hold 8 10
+if {[isolate_short_scan_inputs $block]} {
+  repair_hold 8 10
+}
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]
+repair_hold 8 10
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+
+# legalization with only the changed cells free
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_fence_groups $block
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# nets to reroute: every net on a cell that is new, resized, moved or
+# connected anew, on either side of the change
+set dirty [dict create]
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [instance_state $inst]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr touched
+  foreach net_name [lindex $now 3] {
+    dict set dirty $net_name 1
+  }
+  if {[dict exists $before $name]} {
+    foreach net_name [lindex [dict get $before $name] 3] {
+      dict set dirty $net_name 1
+    }
+  }
+}
+dict unset dirty -
+proc destroy_wires {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+# With the other nets' wires in place, the detailed router's first pass over
+# the whole block gave 3.9 million markers. So every signal wire goes, and
+# the router follows the guides, which the incremental global route renews
+# only for the changed nets; the other nets are routed again along their old
+# guides.
+set destroyed [destroy_wires $block [lmap net [$block getNets] {
+  expr {[$net isSpecial] ? [continue] : [$net getName]}
+}]]
+lappend report_lines "reroute: $touched cells changed on [dict size $dirty] nets, $destroyed routed nets opened again along their guides"
+
+global_route -end_incremental -congestion_report_file $report_dir/eco_timing_congestion.rpt
+
+# A pin that the router finds no access point for stops it (DRT-1231), also
+# on nets that were not touched; that net's wires go too and the router
+# runs again, at most three times.
+set route_attempts 0
+while 1 {
+  incr route_attempts
+  if {![catch {detailed_route -output_drc $report_dir/eco_timing_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$route_attempts >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error "detailed route of the eco stopped: $message"
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "detailed route of the eco stopped at $pin, which names no connected pin: $message"
+  }
+  lappend report_lines "detailed route: no access point at $pin, its net [[$iterm getNet] getName] opened again"
+  destroy_wires $block [list [[$iterm getNet] getName]]
+}
+set antenna_nets [check_antennas -report_file $report_dir/eco_timing_antennas.rpt]
+if {![design_is_routed]} {
+  error "hmac_slice has unrouted nets after the second eco"
+}
+
+write_db $build_dir/5_eco_timing.odb
+
+# figures on the patched layout
+extract_both 5_eco_timing
+set drc_file [open $report_dir/eco_timing_drc.rpt]
+set markers [regexp -all {violation type} [read $drc_file]]
+close $drc_file
+lappend report_lines [timing_line "after"]
+lappend report_lines "$markers DRC markers, $antenna_nets antenna violations, $route_attempts detailed route runs"
+lappend report_lines "instances [llength [$block getInsts]]"
+set report [open $report_dir/eco_timing.rpt w]
+puts $report [join $report_lines "\n"]
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $report_dir/eco_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $report_dir/eco_timing.rpt
