@@ -98,7 +98,7 @@ slice-eco: slice-route
 # clock pins and setup on the rerouted layout, with only the changed nets rerouted
 slice-eco-timing: slice-eco
 	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/eco_timing --in $(SLICE_BUILD)/5_eco.odb $(SLICE_TCL) $(SLICE_SDC) \
-	  flow/hmac_slice/hold.tcl flow/hmac_slice/eco_timing.tcl --out $(SLICE_BUILD)/5_eco_timing.odb \
+	  flow/hmac_slice/hold.tcl flow/common/eco.tcl flow/hmac_slice/eco_timing.tcl --out $(SLICE_BUILD)/5_eco_timing.odb \
 	  -- $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/eco_timing.log flow/hmac_slice/eco_timing.tcl
 
 slice-finish: slice-eco-timing

@@ -84,16 +84,17 @@ TOP_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
 TOP_GDS_INPUTS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds) \
   $(abspath $(SLICE_LAYOUT))
 
-.PHONY: top-cts top-grt top-route top-finish
+.PHONY: top-cts top-grt top-route top-eco top-finish
 
 top-cts: top-place
-	$(STAGE) $(TOP_BUILD)/stamps/cts --in $(TOP_BUILD)/place.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/cts.tcl \
+	$(STAGE) $(TOP_BUILD)/stamps/cts --in $(TOP_BUILD)/place.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/gate_balance.tcl \
+	  flow/piccolo_hmac/cts.tcl \
 	  --out $(TOP_BUILD)/4_cts.odb \
 	  -- $(TOP_BACKEND) -log $(TOP_BUILD)/logs/cts.log flow/piccolo_hmac/cts.tcl
 
 top-grt: top-cts
-	$(STAGE) $(TOP_BUILD)/stamps/grt --in $(TOP_BUILD)/4_cts.odb $(TOP_BACKEND_INPUTS) $(SLICE_LEF) flow/piccolo_hmac/grt.tcl \
-	  --out $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/route.guide \
+	$(STAGE) $(TOP_BUILD)/stamps/grt --in $(TOP_BUILD)/4_cts.odb $(TOP_BACKEND_INPUTS) $(SLICE_LEF) flow/piccolo_hmac/routing_abstract.tcl \
+	  flow/piccolo_hmac/grt.tcl --out $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/route.guide \
 	  -- env SLICE_LEF=$(SLICE_LEF) $(TOP_BACKEND) -log $(TOP_BUILD)/logs/grt.log flow/piccolo_hmac/grt.tcl
 
 top-route: top-grt
@@ -103,8 +104,15 @@ top-route: top-grt
 
 # The technology file's LEF paths count from the DEF's folder, so it is written for $(TOP_BUILD). The
 # slice's SRAM cells have no layout in the platform, so the merge lets them stay empty as the slice's does.
-top-finish: top-route
-	$(STAGE) $(TOP_BUILD)/stamps/finish --in $(TOP_BUILD)/5_route.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/finish.tcl \
+# hold and setup on extracted parasitics, with only the changed nets rerouted
+top-eco: top-route
+	$(STAGE) $(TOP_BUILD)/stamps/eco --in $(TOP_BUILD)/5_route.odb $(TOP_BACKEND_INPUTS) $(SLICE_LEF) \
+	  flow/piccolo_hmac/routing_abstract.tcl flow/piccolo_hmac/gate_balance.tcl flow/common/eco.tcl flow/piccolo_hmac/eco.tcl \
+	  --out $(TOP_BUILD)/5_eco.odb \
+	  -- env SLICE_LEF=$(SLICE_LEF) $(TOP_BACKEND) -log $(TOP_BUILD)/logs/eco.log flow/piccolo_hmac/eco.tcl
+
+top-finish: top-eco
+	$(STAGE) $(TOP_BUILD)/stamps/finish --in $(TOP_BUILD)/5_eco.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/finish.tcl \
 	  --out $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def \
 	  -- $(TOP_BACKEND) -log $(TOP_BUILD)/logs/finish.log flow/piccolo_hmac/finish.tcl
 	mkdir -p $(TOP_BUILD)/objects

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/hold.tcl
+source [file dirname [info script]]/../common/eco.tcl
 read_db $build_dir/5_eco.odb
 
 read_both_corners
@@ -49,16 +50,7 @@ proc timing_line {label} {
 set report_lines [list [timing_line "before"]]
 
 # snapshot of every instance, to find what the repairs change
-proc instance_state {inst} {
-  set nets [lmap iterm [$inst getITerms] {
-    expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}
-  }]
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [instance_state $inst]
-}
+set before [eco_snapshot $block]
 
 global_route -start_incremental
 
@@ -220,89 +212,18 @@ repair_hold 8 10
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
-# legalization with only the changed cells free
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-join_fence_groups $block
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# legalization with only the changed cells free, then every net routed
+# again along its guide, the changed nets along new ones
+eco_legalize $block $before [list eval {join_fence_groups $block; detailed_placement}]
 check_placement -verbose
 global_connect
-
-# nets to reroute: every net on a cell that is new, resized, moved or
-# connected anew, on either side of the change
-set dirty [dict create]
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [instance_state $inst]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr touched
-  foreach net_name [lindex $now 3] {
-    dict set dirty $net_name 1
-  }
-  if {[dict exists $before $name]} {
-    foreach net_name [lindex [dict get $before $name] 3] {
-      dict set dirty $net_name 1
-    }
-  }
-}
-dict unset dirty -
-proc destroy_wires {block names} {
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-# With the other nets' wires in place, the detailed router's first pass over
-# the whole block gave 3.9 million markers. So every signal wire goes, and
-# the router follows the guides, which the incremental global route renews
-# only for the changed nets; the other nets are routed again along their old
-# guides.
-set destroyed [destroy_wires $block [lmap net [$block getNets] {
-  expr {[$net isSpecial] ? [continue] : [$net getName]}
-}]]
-lappend report_lines "reroute: $touched cells changed on [dict size $dirty] nets, $destroyed routed nets opened again along their guides"
+lassign [eco_open_changed_nets $block $before] touched changed_nets destroyed
+lappend report_lines "reroute: $touched cells changed on $changed_nets nets, $destroyed routed nets opened again along their guides"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_timing_congestion.rpt
 
-# A pin that the router finds no access point for stops it (DRT-1231), also
-# on nets that were not touched; that net's wires go too and the router
-# runs again, at most three times.
-set route_attempts 0
-while 1 {
-  incr route_attempts
-  if {![catch {detailed_route -output_drc $report_dir/eco_timing_drc.rpt -verbose 1} message]} {
-    break
-  }
-  if {$route_attempts >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    error "detailed route of the eco stopped: $message"
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "detailed route of the eco stopped at $pin, which names no connected pin: $message"
-  }
-  lappend report_lines "detailed route: no access point at $pin, its net [[$iterm getNet] getName] opened again"
-  destroy_wires $block [list [[$iterm getNet] getName]]
-}
+lassign [eco_detailed_route $block $report_dir/eco_timing_drc.rpt] route_notes route_attempts
+lappend report_lines {*}$route_notes
 set antenna_nets [check_antennas -report_file $report_dir/eco_timing_antennas.rpt]
 if {![design_is_routed]} {
   error "hmac_slice has unrouted nets after the second eco"

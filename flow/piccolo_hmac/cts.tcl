@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] back_end.tcl]
+source [file join [file dirname [info script]] gate_balance.tcl]
 read_db $build/place.odb
 
 read_both_corners
@@ -45,6 +46,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 report_cts -out_file $reports/cts_tree.rpt
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set balance_lines [balance_clock_gates $block gate_delay_cts]
 estimate_parasitics -placement
 
 # slice clock insertion
@@ -265,6 +268,9 @@ write_db $build/4_cts.odb
 estimate_parasitics -placement
 write_timing_summary $reports/cts.rpt
 set report [open $reports/cts.rpt a]
+foreach line $balance_lines {
+  puts $report $line
+}
 puts $report [format "slice clock insertion %.1f ps (%s)" $insertion_delay $insertion_mode]
 puts $report [format "config clock: %d delay stages, core mean less config mean %.1f ps before, %.1f ps after at SS" \
   $config_stages $config_gap $config_offset]
@@ -272,6 +278,16 @@ foreach entry $slice_clock_report {
   lassign $entry macro feed target distance count
   puts $report [format "%s/clk: %.1f ps at SS against %.1f ps, the mean of %d exchange registers less insertion, fed from %s %.1f um away" \
     $macro [clock_arrival [[$block findInst $macro] findITerm clk]] $target $count $feed $distance]
+}
+# the same balance read on the final database, with the exchange registers' mean measured again
+foreach entry $slice_clock_report {
+  lassign $entry macro feed target distance count
+  regexp {([0-7])$} $macro -> slice_number
+  set exchange [dict get $exchange_pins [expr {$slice_number % 4}]]
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $exchange {clock_arrival $pin}]] / [llength $exchange]}]
+  set pin [clock_arrival [[$block findInst $macro] findITerm clk]]
+  puts $report [format "%s/clk at the end: %.1f ps, exchange mean %.1f ps, pin plus insertion less mean %.1f ps" \
+    $macro $pin $mean [expr {$pin + $insertion_delay - $mean}]]
 }
 close $report
 report_clock_skew -setup -scenes slow -digits 1 >> $reports/cts.rpt

@@ -15,56 +15,8 @@ set reports $build/reports
 file mkdir $reports
 
 # slice abstract for the global router
-# The global router adds to a macro's M6 blockage wherever the macro has obstructions on both M5 and
-# M7. The slice's M7 obstruction runs the full height of each supply strap pair, so every strap column
-# would close the band's M6 tracks, which the abstract leaves free. The first route is therefore made
-# on a copy of the abstract without its M7 obstruction, where the straps still block M7 as supply pins.
-# The copy gets the slice's timing views under its own name, since the timer needs them to swap masters.
-set abstract [open $::env(SLICE_LEF)]
-set lines [split [read $abstract] "\n"]
-close $abstract
-set kept {}
-set in_obstruction 0
-set skip 0
-foreach line $lines {
-  if {[regexp {^\s*OBS\s*$} $line]} {
-    set in_obstruction 1
-  } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
-    set in_obstruction 0
-    set skip 0
-  } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer_name]} {
-    set skip [expr {$layer_name eq "M7"}]
-  }
-  if {!$skip} {
-    lappend kept [regsub {^(MACRO|END|\s*FOREIGN) hmac_slice\M} $line {\1 hmac_slice_routing}]
-  }
-}
-file mkdir $build/objects
-set routing_abstract $build/objects/hmac_slice_routing.lef
-set copy [open $routing_abstract w]
-puts $copy [join $kept "\n"]
-close $copy
-read_lef -library $routing_abstract
-foreach {corner view} [list slow $::env(SLICE_LIB) fast $::env(SLICE_LIB_FAST)] {
-  set timing [open $view]
-  set text [read $timing]
-  close $timing
-  regsub {library \((\w+)\)} $text {library (\1_routing)} text
-  regsub {cell \("hmac_slice"\)} $text {cell ("hmac_slice_routing")} text
-  set copy [open $build/objects/hmac_slice_routing_$corner.lib w]
-  puts -nonewline $copy $text
-  close $copy
-  read_liberty -corner $corner $build/objects/hmac_slice_routing_$corner.lib
-}
-set slice_master [[ord::get_db] findMaster hmac_slice]
-set routing_master [[ord::get_db] findMaster hmac_slice_routing]
-set slices {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $slice_master} {
-    lappend slices $inst
-    $inst swapMaster $routing_master
-  }
-}
+source [file join [file dirname [info script]] routing_abstract.tcl]
+set slices [use_routing_abstract $block]
 
 # The router also copies a macro's M6 blockage onto the top routing layer, which would close M7 over
 # the band wherever the slice has an M6 strap pair. M8 is therefore given to the router without
@@ -85,10 +37,7 @@ set congestion_iterations 20
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations $congestion_iterations \
   -verbose -allow_congestion
 
-foreach inst $slices {
-  $inst swapMaster $slice_master
-}
-odb::dbLib_destroy [$routing_master getLib]
+drop_routing_abstract $slices
 
 # repair on global-route parasitics
 # Every buffer that repair inserts is routed at once, and with the first route's 20 overflow iterations
@@ -122,7 +71,10 @@ while {[clock seconds] - $setup_start < $setup_seconds} {
 }
 puts [format "setup repair: %d rounds in %d s" $setup_rounds [expr {[clock seconds] - $setup_start}]]
 repair_design
-repair_hold
+
+# Hold is left to the eco on the routed layout. On global-route parasitics every hold buffer costs an
+# incremental route over the whole grid, and the pass on run r12's netlist (3,403 endpoints) had not
+# ended after 48 minutes; the clock tree stage has repaired hold on placement parasitics already.
 
 global_route -start_incremental
 legalize $block
