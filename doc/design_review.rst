@@ -91,9 +91,9 @@ describe the result. Bench runs are named by their ``+test`` argument.
      - Slice sign-off ``ir`` check on the peak workload, floorplan check in
        CI
      - Band passes the floorplan check. The ir check passes on the final
-       layout of run r11 (worst rail 0.49% against 0.6%), after the tag SRAM
-       got straps of its own. Runs r08 and r10 had failed at 1.16% and
-       1.25%.
+       layouts of runs r11 and r13 (worst rail 0.49% against 0.6%), after
+       the tag SRAM got straps of its own. Runs r08 and r10 had failed at
+       1.16% and 1.25%.
    * - DR-8
      - An outline sized at 54% from the synthesized netlist ends at 58 to 63%
        once the scan swap, the SRAM hold buffers, and the tree and repair
@@ -102,8 +102,9 @@ describe the result. Bench runs are named by their ``+test`` argument.
      - The outline is sized for about 48% at synthesis with allowances for
        those additions, so that the final layout reads 54% within one point.
      - Floorplan check in CI, first synthesis and placement record
-     - 54.57% on the final layout of run r11, within the window, with the
-       HB delay cells freed for hold repair. Run r10 had read 55.06%.
+     - 54.57% on the final layout of run r11 and 54.60% on that of run
+       r13, within the window, with the HB delay cells freed for hold
+       repair. Run r10 had read 55.06%.
    * - R2-1
      - A reset asserted asynchronously reaches synchronous reset inputs at
        any point of the cycle, where the flops of one path can enter reset on

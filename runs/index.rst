@@ -158,6 +158,30 @@ runs that decided something are listed below the table.
      - 76,843
      - ``-``
 
+   * - r13
+     - ``hmac_slice``
+     - c988baf, from the eco database of r11
+     - second ECO, GDS, full sign-off (FAIL)
+     - +1.1 (sign-off)
+     - 0 (sign-off)
+     - -4.9 FF (sign-off)
+     - 0
+     - 0
+     - 82,898
+     - 54.60% of 34,623 um²
+
+   * - r14
+     - ``piccolo_hmac``
+     - 90e0314 to 454e95b, on the final slice views of r11
+     - global route, stopped in its slew repair
+     - -113.9 (clock tree), -683.2 (first global route, before repair)
+     - -49,852.0 (clock tree)
+     - -0.3 SS, +8.4 FF (clock tree), -203.4 SS, -267.6 FF (first global route)
+     - 613
+     - ``-``
+     - 79,406
+     - ``-``
+
 Records
 -------
 
@@ -171,3 +195,5 @@ Records
 - r10: slice ECO and full sign-off
 - r11: slice rebuild with the registered output stage
 - r12: top global route without overflow
+- r13: slice, second ECO on the rerouted layout
+- r14: top rebuilt on the slice views of run r11

@@ -10,7 +10,7 @@ interleaved contexts and five SRAMs.
 
 ![Routed hmac_slice](doc/images/hmac_slice_routed.png)
 
-The routed slice (run r11): four fakeram7_64x256 along the north edge in two
+The routed slice (run r13): four fakeram7_64x256 along the north edge in two
 facing pairs, the 64x28 tag memory in the key pair's channel, the engines in
 fences on either side and every pin on the spine-facing edge. The placed
 slice and top are in `doc/images/`.
@@ -20,31 +20,32 @@ changes, each with a reason from a report, are in commit 647f41e: the slice
 output stage drives its ports from a register (run r10 missed output setup
 by 94.1 ps), and the top output stage enables its clock gates from registers
 only (run r09 missed three gate enables by 84.4 ps). The slice was rebuilt on
-that RTL and has had a full `signoff` run (run r11). It passes every check but
-`slack`, where one engine path group misses setup by 23.2 ps after the
-eco's reroute, and `clocks`, where port skew is 0.13 ps over its limit and
-23 clock pins are over the slew limit at TT. Both stand in `signoff/pending`.
-The top reached global route with no overflow (run r12) and was stopped
-there, with setup at -94 ps and hold at -169 ps at slice inputs. No routed
-top, top GDS or full `signoff` run of the top exists yet.
+that RTL (run r11) and then taken through a second ECO on its rerouted
+layout (run r13), which has had a full `signoff` run: every check passes but
+`slack`, where hold misses by 4.9 ps at FF on five scan inputs, and `clocks`
+failed only on its pending row, which that run made obsolete. The top was
+rebuilt on the slice views of run r11 (run r14) and stopped in its
+global-route stage, whose first route left 613 overflow and read setup at
+-683 ps on global-route parasitics. No routed top, top GDS or full `signoff`
+run of the top exists yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | setup -23.2 ps (50 engine endpoints), output ports met, hold +1.5 ps at FF | `signoff`, run r11 |
-| Core clock, top | as above | -90.9 ps after the clock tree, -94.1 ps after setup repair on global-route parasitics, hold -167 ps at FF before repair | run r12 |
+| Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | setup +1.1 ps at SS, hold -4.9 ps at FF (five scan inputs) | `signoff`, run r13 |
+| Core clock, top | as above | -113.9 ps after the clock tree, -683.2 ps on the first global route before repair, hold -267.6 ps at FF there | run r14 |
 | Throughput, sustained four-SID headers | at most 13.0 cycles per header | 12.37 cycles (`FIGURE packet_interval_cycles`) | bench `+test=sustained` |
-| Slice utilization | 54% on the final layout, within one point | 54.57% | run r11 |
+| Slice utilization | 54% on the final layout, within one point | 54.60% | run r13 |
 | Channels between slices | at most 12 um | 11.232 um | run r03 |
 | M6 band for the top's buses | one third of the slice's M6 tracks | 1,014 free tracks for 1,012 needed | run r02, floorplan check |
-| SLVT share | at most 35% of instances | slice 21.76% of standard cells (final layout), top 23.6% (placed, r03) | `make slvt-share`, runs r11 and r03 |
+| SLVT share | at most 35% of instances | slice 21.76% of standard cells (final layout, r11), 20.8% of instances in the finish report of r13; top 23.6% (placed, r03) | `make slvt-share`, runs r11 and r03; run r13 |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 18, slice 30 and 19 | `signoff --only mutants` at commit b5e4086 |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 100% | `signoff --only coverage` |
-| Static IR drop, slice share | 0.6% per rail | 0.49% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r11 |
+| Static IR drop, slice share | 0.6% per rail | 0.49% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r13 |
 | Static IR drop, both levels | 3% per rail at 1.25 times peak power | not run (no routed top) | |
-| DRC, LVS | clean | slice clean | `signoff`, run r11 |
-| Sign-off | SIGNOFF PASS at both levels | slice: every check but `slack` and `clocks` passes, both pending; top not run | run r11 |
+| DRC, LVS | clean | slice clean | `signoff`, run r13 |
+| Sign-off | SIGNOFF PASS at both levels | slice: every check but `slack` (hold) passes, `clocks` failed only on its obsolete pending row; top not run | run r13 |
 
 ## Building
 
@@ -89,24 +90,30 @@ a cache folder.
 
 ## Open items
 
-- Slice setup misses by 23.2 ps at SS on one engine path group (50
-  endpoints) after the eco's full reroute, which took +5.2 ps on the routed
-  wires to -23.2 ps. Threshold swaps alone met it (+6.3 ps), but the
-  flavours' pin shapes differ and the swapped cells' nets could not be
-  routed again without a pin-access failure (run r11).
-- Slice port skew is 42.1 ps against 42 ps, and 23 clock pins are over the
-  60 ps slew limit at TT (94.7 ps). The clock tree stage moves late port
-  registers one level up their branch, and 21 of them landed on one
-  level-2 net that then spans about 80 um with 30 sinks (run r11). That step
-  needs a slew limit or a buffer of its own for the moved flops.
-- The top reached global route with no overflow on a run-time copy of the
-  slice abstract without its M7 obstruction (run r12). Its tree clocks
-  slices 0 to 3 and 7 80 to 185 ps after their views' insertion, hold misses
-  by up to 169 ps at slice inputs, and hold repair on global-route
-  parasitics did not end. The top must be rebuilt on the views of the slice
-  of run r11, whose outline is eight rows taller.
+- Slice hold misses by 4.9 ps at FF in both modes on five scan inputs of the
+  reorder buffer (run r13). The second ECO repairs hold with an 8 ps margin
+  and then routes every net again along its guide, which moved those inputs
+  by up to 13 ps. Its setup repair met setup (+1.1 ps at SS), and the
+  clock slew and port skew that run r11 failed now pass (58.4 ps against
+  60 ps, 37.9 ps against 42 ps).
+- The ECO reroutes every signal wire because the detailed router, with the
+  other nets' wires left in place, ended its first pass over the slice with
+  3.9 million markers (run r13).
+- The top's first global route left 613 overflow in its 20 iterations, most
+  of it over the spine-facing band of slices 0 and 4 and the spine between
+  them, and the detours cost about 350 ps of setup against a route with
+  3 iterations (run r14). Repair on global-route parasitics routes every
+  change over the congested grid and did not end. The cause of the overflow
+  is not found yet.
+- The top's tree clocked the output stage's gated registers 47 ps before the
+  mean, behind every one of the 200 worst setup endpoints; a clock-gate
+  balance step now runs in the clock tree stage (-85.0 ps instead of
+  -113.9 ps on the same placement, run r14). Hold on the routed top is left
+  to an ECO stage that has not run.
 - The top has no routed database, GDS or full `signoff` run yet, so flat
   timing, the IR sum over both levels and the top's scan shift have not run.
+- The slice abstract still carries an M7 obstruction beyond its supply
+  pins; the top's global router works on a run-time copy without it.
 - The SRAMs draw 3.33 mW each in sign-off's power, which is Liberty's
   figure. That is above the specification's 2.5 mW per 64x256 at one access
   per cycle, and `power.macro_mw` can only add to it, so the IR figures are
