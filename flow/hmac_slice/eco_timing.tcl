@@ -1,7 +1,17 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/hold.tcl
 source [file dirname [info script]]/../common/eco.tcl
-read_db $build_dir/5_eco.odb
+# rounds
+# The stage runs twice. The reroute of the first round moved hold on scan
+# inputs by up to 13 ps (run r13: from the 8 ps margin to -4.9 ps at FF on
+# five reorder-buffer SI pins), so the second round, on the first's output,
+# repairs with a 12 ps hold margin. ECO_ROUND names the round.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_in [dict get {1 5_eco 2 5_eco_timing} $eco_round]
+set eco_out [dict get {1 5_eco_timing 2 5_eco_timing2} $eco_round]
+set eco_hold_margin [dict get {1 8 2 12} $eco_round]
+set eco_report [dict get {1 eco_timing 2 eco_timing2} $eco_round]
+read_db $build_dir/$eco_in.odb
 
 read_both_corners
 set ::clock_tree_built 1
@@ -33,7 +43,7 @@ proc extract_both {name} {
   read_spef -corner fast $build_dir/objects/$name.spef
 }
 file mkdir $build_dir/objects
-extract_both 5_eco
+extract_both $eco_in
 
 proc timing_line {label} {
   set line [format "%s: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at SS, %.1f ps at FF with scan_en at 0" \
@@ -202,13 +212,13 @@ lappend report_lines [format "port registers: %d, mean clock %.1f ps at SS, %d m
 # estimated. Setup gets 10 ps in hand for the reroute of the changed nets.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_hold 8 10
+repair_hold $eco_hold_margin 10
 if {[isolate_short_scan_inputs $block]} {
-  repair_hold 8 10
+  repair_hold $eco_hold_margin 10
 }
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_en]
-repair_hold 8 10
+repair_hold $eco_hold_margin 10
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -220,27 +230,27 @@ global_connect
 lassign [eco_open_changed_nets $block $before] touched changed_nets destroyed
 lappend report_lines "reroute: $touched cells changed on $changed_nets nets, $destroyed routed nets opened again along their guides"
 
-global_route -end_incremental -congestion_report_file $report_dir/eco_timing_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_report}_congestion.rpt
 
-lassign [eco_detailed_route $block $report_dir/eco_timing_drc.rpt] route_notes route_attempts
+lassign [eco_detailed_route $block $report_dir/${eco_report}_drc.rpt] route_notes route_attempts
 lappend report_lines {*}$route_notes
-set antenna_nets [check_antennas -report_file $report_dir/eco_timing_antennas.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/${eco_report}_antennas.rpt]
 if {![design_is_routed]} {
   error "hmac_slice has unrouted nets after the second eco"
 }
 
-write_db $build_dir/5_eco_timing.odb
+write_db $build_dir/$eco_out.odb
 
 # figures on the patched layout
-extract_both 5_eco_timing
-set drc_file [open $report_dir/eco_timing_drc.rpt]
+extract_both $eco_out
+set drc_file [open $report_dir/${eco_report}_drc.rpt]
 set markers [regexp -all {violation type} [read $drc_file]]
 close $drc_file
 lappend report_lines [timing_line "after"]
 lappend report_lines "$markers DRC markers, $antenna_nets antenna violations, $route_attempts detailed route runs"
 lappend report_lines "instances [llength [$block getInsts]]"
-set report [open $report_dir/eco_timing.rpt w]
+set report [open $report_dir/$eco_report.rpt w]
 puts $report [join $report_lines "\n"]
 close $report
-report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $report_dir/eco_timing.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $report_dir/eco_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $report_dir/$eco_report.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $report_dir/$eco_report.rpt
