@@ -92,7 +92,7 @@ slice-route: slice-grt
 # last hold repair on extracted parasitics, with only the touched nets rerouted
 slice-eco: slice-route
 	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/eco --in $(SLICE_BUILD)/5_route.odb $(SLICE_TCL) $(SLICE_SDC) \
-	  flow/hmac_slice/hold.tcl flow/hmac_slice/eco.tcl --out $(SLICE_BUILD)/5_eco.odb \
+	  flow/hmac_slice/hold.tcl flow/common/eco.tcl flow/hmac_slice/eco.tcl --out $(SLICE_BUILD)/5_eco.odb \
 	  -- $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/eco.log flow/hmac_slice/eco.tcl
 
 # clock pins and setup on the rerouted layout, with only the changed nets rerouted

@@ -111,3 +111,32 @@ proc eco_detailed_route {block drc_file} {
   }
   return [list $notes $attempts]
 }
+
+# Extracts the routed wires, writes them as SPEF and reads them for both
+# corners of the session.
+proc eco_extract {rules spef} {
+  if {![info exists ::eco_extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_extraction_corner 1
+  }
+  extract_parasitics -ext_model_file $rules
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# Setup and hold WNS at both corners, hold with scan_en at 0 and at 1,
+# since the scan flops' SI hold checks differ with SE
+proc eco_timing_line {label} {
+  set line [format "%s: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at SS, %.1f ps at FF with scan_en at 0" \
+    $label [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_en]
+  append line [format ", %.1f ps at SS, %.1f ps at FF at 1" \
+    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+  return $line
+}

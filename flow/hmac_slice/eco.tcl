@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/hold.tcl
+source [file dirname [info script]]/../common/eco.tcl
 read_db $build_dir/5_route.odb
 
 read_both_corners
@@ -16,26 +17,9 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # parasitics of the routed wires
 # Hold read +9.6 ps at FF on global-route parasitics and -4.7 ps once
 # extracted, so the last repairs work on extracted parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-file mkdir $build_dir/objects
-write_spef $build_dir/objects/5_route.spef
-read_spef -corner slow $build_dir/objects/5_route.spef
-read_spef -corner fast $build_dir/objects/5_route.spef
+eco_extract $platform_dir/rcx_patterns.rules $build_dir/objects/5_route.spef
 
-proc hold_summary {label} {
-  set line [format "%s: hold WNS %.1f ps at SS, %.1f ps at FF with scan_en at 0" $label \
-    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_ports scan_en]
-  append line [format ", %.1f ps at SS, %.1f ps at FF at 1" \
-    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_en]
-  append line [format ", setup WNS %.1f ps at SS" [sta::worst_slack -corner slow -max]]
-  return $line
-}
-set before_line [hold_summary "routed"]
+set before_line [eco_timing_line "routed"]
 puts $before_line
 
 # ports, slew and setup
@@ -85,16 +69,13 @@ if {![design_is_routed]} {
 write_db $build_dir/5_eco.odb
 
 # figures on the rerouted layout
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/objects/5_eco.spef
-read_spef -corner slow $build_dir/objects/5_eco.spef
-read_spef -corner fast $build_dir/objects/5_eco.spef
+eco_extract $platform_dir/rcx_patterns.rules $build_dir/objects/5_eco.spef
 set drc_file [open $report_dir/eco_drc.rpt]
 set markers [regexp -all {violation type} [read $drc_file]]
 close $drc_file
 set report [open $report_dir/eco.rpt w]
 puts $report $before_line
-puts $report [hold_summary "after the eco"]
+puts $report [eco_timing_line "after the eco"]
 puts $report "$markers DRC markers, $antenna_nets antenna violations"
 puts $report "instances [llength [$block getInsts]]"
 close $report

@@ -34,30 +34,9 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # slew limit. This stage repairs all three on extracted parasitics; only the
 # changed nets get new global routes, and every net is routed again along
 # its guide, so that the wires change as little as the router allows.
-define_process_corner -ext_model_index 0 X
-proc extract_both {name} {
-  global platform_dir build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/objects/$name.spef
-  read_spef -corner slow $build_dir/objects/$name.spef
-  read_spef -corner fast $build_dir/objects/$name.spef
-}
-file mkdir $build_dir/objects
-extract_both $eco_in
+eco_extract $platform_dir/rcx_patterns.rules $build_dir/objects/$eco_in.spef
 
-proc timing_line {label} {
-  set line [format "%s: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at SS, %.1f ps at FF with scan_en at 0" \
-    $label [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
-    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_ports scan_en]
-  append line [format ", %.1f ps at SS, %.1f ps at FF at 1" \
-    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_en]
-  return $line
-}
-set report_lines [list [timing_line "before"]]
+set report_lines [list [eco_timing_line "before"]]
 
 # snapshot of every instance, to find what the repairs change
 set before [eco_snapshot $block]
@@ -242,11 +221,11 @@ if {![design_is_routed]} {
 write_db $build_dir/$eco_out.odb
 
 # figures on the patched layout
-extract_both $eco_out
+eco_extract $platform_dir/rcx_patterns.rules $build_dir/objects/$eco_out.spef
 set drc_file [open $report_dir/${eco_report}_drc.rpt]
 set markers [regexp -all {violation type} [read $drc_file]]
 close $drc_file
-lappend report_lines [timing_line "after"]
+lappend report_lines [eco_timing_line "after"]
 lappend report_lines "$markers DRC markers, $antenna_nets antenna violations, $route_attempts detailed route runs"
 lappend report_lines "instances [llength [$block getInsts]]"
 set report [open $report_dir/$eco_report.rpt w]

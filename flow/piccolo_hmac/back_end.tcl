@@ -98,3 +98,24 @@ proc write_timing_summary {file_name} {
   puts $report "instances [llength [[ord::get_db_block] getInsts]], slew violations $violators"
   close $report
 }
+
+# Setup repair on a tenth of the failing endpoints at a time, round after round, until setup is met, a
+# round gains nothing or the seconds are spent; returns the count of rounds.
+proc repair_setup_rounds {margin seconds} {
+  set start [clock seconds]
+  set rounds 0
+  while {[clock seconds] - $start < $seconds} {
+    set worst [sta::worst_slack -corner slow -max]
+    set total [sta::total_negative_slack -corner slow -max]
+    if {$worst >= 0} {
+      break
+    }
+    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -repair_tns 10 -max_passes 20
+    incr rounds
+    if {[sta::worst_slack -corner slow -max] <= $worst && [sta::total_negative_slack -corner slow -max] <= $total} {
+      break
+    }
+  }
+  puts [format "setup repair: %d rounds in %d s" $rounds [expr {[clock seconds] - $start}]]
+  return $rounds
+}

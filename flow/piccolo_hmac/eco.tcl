@@ -29,15 +29,7 @@ set_global_routing_layer_adjustment M8 1.0
 set_global_routing_layer_adjustment $signal_layers 0.10
 set_global_routing_layer_adjustment M6 0.0
 
-define_process_corner -ext_model_index 0 X
-proc extract_both {name} {
-  global platform build
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/objects/$name.spef
-  read_spef -corner slow $build/objects/$name.spef
-  read_spef -corner fast $build/objects/$name.spef
-}
-extract_both 5_route
+eco_extract $platform/rcx_patterns.rules $build/objects/5_route.spef
 write_timing_summary $reports/eco_before.rpt
 
 set before [eco_snapshot $block]
@@ -53,24 +45,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Setup is repaired on a tenth of the failing endpoints at a time, as at global route, until it is met,
-# a round gains nothing or the time is spent; 10 ps are kept in hand for the reroute.
-set setup_seconds 900
-set setup_start [clock seconds]
-set setup_rounds 0
-while {[clock seconds] - $setup_start < $setup_seconds} {
-  set worst [sta::worst_slack -corner slow -max]
-  set total [sta::total_negative_slack -corner slow -max]
-  if {$worst >= 0} {
-    break
-  }
-  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -repair_tns 10 -max_passes 20
-  incr setup_rounds
-  if {[sta::worst_slack -corner slow -max] <= $worst && [sta::total_negative_slack -corner slow -max] <= $total} {
-    break
-  }
-}
-puts [format "setup repair: %d rounds in %d s" $setup_rounds [expr {[clock seconds] - $setup_start}]]
+# Setup is repaired a tenth of the failing endpoints at a time, as at global route, with 10 ps in hand
+# for the reroute.
+set setup_rounds [repair_setup_rounds 10 900]
 repair_hold
 protect_clock_nets $block 0
 
@@ -92,7 +69,7 @@ if {![design_is_routed]} {
 write_db $build/5_eco.odb
 
 # figures on the patched layout
-extract_both 5_eco
+eco_extract $platform/rcx_patterns.rules $build/objects/5_eco.spef
 write_timing_summary $reports/eco.rpt
 set drc_file [open $reports/eco_drc.rpt]
 set markers [regexp -all {violation type} [read $drc_file]]

@@ -51,25 +51,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Setup is repaired on a tenth of the failing endpoints at a time, round after round, until it is met,
-# a round gains nothing or the time is spent, because the full pass had not ended after 15 minutes.
-# Extraction reads setup 20 to 45 ps better than global route does.
-set setup_seconds 900
-set setup_start [clock seconds]
-set setup_rounds 0
-while {[clock seconds] - $setup_start < $setup_seconds} {
-  set worst [sta::worst_slack -corner slow -max]
-  set total [sta::total_negative_slack -corner slow -max]
-  if {$worst >= 0} {
-    break
-  }
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -repair_tns 10 -max_passes 20
-  incr setup_rounds
-  if {[sta::worst_slack -corner slow -max] <= $worst && [sta::total_negative_slack -corner slow -max] <= $total} {
-    break
-  }
-}
-puts [format "setup repair: %d rounds in %d s" $setup_rounds [expr {[clock seconds] - $setup_start}]]
+# Setup is repaired a tenth of the failing endpoints at a time (see repair_setup_rounds), because the
+# full pass had not ended after 15 minutes. Extraction reads setup 20 to 45 ps better than global route
+# does.
+set setup_rounds [repair_setup_rounds 0 900]
 repair_design
 
 # Hold is left to the eco on the routed layout. On global-route parasitics every hold buffer costs an
