@@ -23,7 +23,8 @@ between them 37.80 um high. Placement read (ideal clocks)::
   hold WNS 11.8 ps at SS
 
 The bump map and the power sources were regenerated from this floorplan and
-committed with it.
+committed with it. The floorplan check (``make top-floorplan-check``) passes
+on this placement: 23 items, the widest channel between slices 11.23 um.
 
 Clock tree
 ----------
@@ -120,7 +121,12 @@ Open
 ----
 
 - The band over slices 0 and 4 and the spine between them overflow in the
-  first route; the cause was not found in this run.
+  first route (1,221 congested cells after 3 iterations, 531 of them at
+  x 100 to 150 um). That region holds the SRH walker (7,597 cells placed at
+  x 68.8 to 185.7 um, mean 120.5 um) and the east end of ``g_broadcast[0]``
+  and the west end of ``g_merge[0]``, in a spine 37.8 um high, while the
+  slice pins are spread evenly over x 0 to 150 um of each slice. Whether the
+  walker's local wiring is the cause was not tried.
 - Repair on global-route parasitics routes every change again over the
   whole grid and does not end while overflow remains.
 - Hold is now left to the top ECO stage (commit 454e95b), which has not run.
