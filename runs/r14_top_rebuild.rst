@@ -131,3 +131,15 @@ Open
   whole grid and does not end while overflow remains.
 - Hold is now left to the top ECO stage (commit 454e95b), which has not run.
 - The next run starts from the floorplan on the final slice views.
+
+A first attempt at the overflow
+-------------------------------
+
+Placement was run once more from the floorplan on the final slice views of
+run r15 with a target density of 0.50 instead of 0.70 and routability-driven
+global placement (commit 561604c). The SRH walker stayed where it was
+(8,180 cells at x 67.4 to 174.7 um) and placement read setup +0.7 ps and
+hold +10.6 ps at SS. The tree builder then stopped with a segmentation
+fault in ``cts::TritonCTS::cloneClockGaters`` (``findLongEdges``), while
+cloning clock gates over the spread registers, so the change was taken out
+again and the placement of this run is the one the flow gives.

@@ -40,7 +40,7 @@ foreach n {0 1 2 4 5 6} {
 }
 
 # global placement
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -density $place_density
 
 # scan chain 8
 # The chain starts and ends at its ports in the south channel under the middle of the spine. It runs

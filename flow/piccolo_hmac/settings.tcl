@@ -36,11 +36,7 @@ set scan_master SDFHx1
 set scan_strip_width 5.4
 
 # placement
-# At a target density of 0.70 the units clumped in a spine used to 26%, and the first global route of
-# run r14 overflowed where the SRH walker's 7,597 cells sat (x 69 to 186 um, 531 of 1,221 congested
-# cells at x 100 to 150 um after three iterations), so the target is lower and placement is also
-# routability-driven.
-set place_density 0.50
+set place_density 0.70
 # half a slice width and more, so a cell that global placement leaves over a slice reaches a channel
 set legalize_displacement 100
 # channel ends left open to placement, at the spine and, in the port channel, at the south edge
