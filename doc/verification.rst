@@ -169,8 +169,10 @@ These cover what the sign-off command does not. Each has a test in
      - ``make ir-sum``
 
 ``make signoff`` runs every check in this table after the sign-off runs of
-both levels. On the routed slice of run r11 the scan shift passes on its
-chain of 15,038 flops and the SLVT share is within its limit, and the
-four-state simulation passes on the RTL of commit 647f41e. Flat timing, the
+both levels. On the routed slice of run r15 the scan shift passes on its
+chain of 15,038 flops and the SLVT share is within its limit (21.50%), the
+clock-slew script finds no clock-path slew limit in the slice's SDC and so
+measures nothing there, and the four-state simulation passes on the RTL of
+commit 647f41e. Flat timing, the
 IR sum and the top's scan shift need the routed top, which does not exist
 yet, so they have not run and fail in ``make signoff``.

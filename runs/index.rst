@@ -182,6 +182,30 @@ runs that decided something are listed below the table.
      - 79,406
      - ``-``
 
+   * - r15
+     - ``hmac_slice``
+     - c095e0b, from the layout of r13
+     - second ECO round, GDS, full sign-off (FAIL only on an obsolete pending row)
+     - +2.2 (sign-off)
+     - 0 (sign-off)
+     - +10.2 FF (sign-off)
+     - 0
+     - 0
+     - 83,896
+     - 54.90% of 34,623 um²
+
+   * - r16
+     - ``hmac_slice``
+     - the layout of r15, pending row removed
+     - full sign-off (PASS)
+     - +2.2 (sign-off)
+     - 0 (sign-off)
+     - +10.2 FF (sign-off)
+     - 0
+     - 0
+     - 83,896
+     - 54.90% of 34,623 um²
+
 Records
 -------
 
@@ -197,3 +221,4 @@ Records
 - r12: top global route without overflow
 - r13: slice, second ECO on the rerouted layout
 - r14: top rebuilt on the slice views of run r11
+- r15: slice, second round of the second ECO (run r16 is its sign-off run again, in the same record)

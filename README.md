@@ -10,7 +10,7 @@ interleaved contexts and five SRAMs.
 
 ![Routed hmac_slice](doc/images/hmac_slice_routed.png)
 
-The routed slice (run r13): four fakeram7_64x256 along the north edge in two
+The routed slice (run r15): four fakeram7_64x256 along the north edge in two
 facing pairs, the 64x28 tag memory in the key pair's channel, the engines in
 fences on either side and every pin on the spine-facing edge. The placed
 slice and top are in `doc/images/`.
@@ -20,32 +20,31 @@ changes, each with a reason from a report, are in commit 647f41e: the slice
 output stage drives its ports from a register (run r10 missed output setup
 by 94.1 ps), and the top output stage enables its clock gates from registers
 only (run r09 missed three gate enables by 84.4 ps). The slice was rebuilt on
-that RTL (run r11) and then taken through a second ECO on its rerouted
-layout (run r13), which has had a full `signoff` run: every check passes but
-`slack`, where hold misses by 4.9 ps at FF on five scan inputs, and `clocks`
-failed only on its pending row, which that run made obsolete. The top was
-rebuilt on the slice views of run r11 (run r14) and stopped in its
-global-route stage, whose first route left 613 overflow and read setup at
--683 ps on global-route parasitics. No routed top, top GDS or full `signoff`
-run of the top exists yet.
+that RTL (run r11) and taken through two rounds of a second ECO on its
+rerouted layout (runs r13 and r15); its full `signoff` run on that layout
+(run r16) gives SIGNOFF PASS. The top was rebuilt on the slice views of run
+r11 (run r14) and stopped in its global-route stage, whose first route left
+613 overflow and read setup at -683 ps on global-route parasitics. No routed
+top, top GDS or full `signoff` run of the top exists yet, so the design as a
+whole is not signed off.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | setup +1.1 ps at SS, hold -4.9 ps at FF (five scan inputs) | `signoff`, run r13 |
+| Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | setup +2.2 ps at SS, hold +10.2 ps at FF | `signoff`, run r16 |
 | Core clock, top | as above | -113.9 ps after the clock tree, -683.2 ps on the first global route before repair, hold -267.6 ps at FF there | run r14 |
 | Throughput, sustained four-SID headers | at most 13.0 cycles per header | 12.37 cycles (`FIGURE packet_interval_cycles`) | bench `+test=sustained` |
-| Slice utilization | 54% on the final layout, within one point | 54.60% | run r13 |
+| Slice utilization | 54% on the final layout, within one point | 54.90% | run r16 |
 | Channels between slices | at most 12 um | 11.232 um | run r03 |
 | M6 band for the top's buses | one third of the slice's M6 tracks | 1,014 free tracks for 1,012 needed | run r02, floorplan check |
-| SLVT share | at most 35% of instances | slice 21.76% of standard cells (final layout, r11), 20.8% of instances in the finish report of r13; top 23.6% (placed, r03) | `make slvt-share`, runs r11 and r03; run r13 |
+| SLVT share | at most 35% of instances | slice 21.50% of standard cells (final layout, r15); top 23.6% (placed, r03) | `scripts/check_slvt.tcl`, run r15; run r03 |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 18, slice 30 and 19 | `signoff --only mutants` at commit b5e4086 |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 100% | `signoff --only coverage` |
-| Static IR drop, slice share | 0.6% per rail | 0.49% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r13 |
+| Static IR drop, slice share | 0.6% per rail | 0.49% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r16 |
 | Static IR drop, both levels | 3% per rail at 1.25 times peak power | not run (no routed top) | |
-| DRC, LVS | clean | slice clean | `signoff`, run r13 |
-| Sign-off | SIGNOFF PASS at both levels | slice: every check but `slack` (hold) passes, `clocks` failed only on its obsolete pending row; top not run | run r13 |
+| DRC, LVS | clean | slice clean | `signoff`, run r16 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top not run | `signoff`, run r16 |
 
 ## Building
 
@@ -90,12 +89,9 @@ a cache folder.
 
 ## Open items
 
-- Slice hold misses by 4.9 ps at FF in both modes on five scan inputs of the
-  reorder buffer (run r13). The second ECO repairs hold with an 8 ps margin
-  and then routes every net again along its guide, which moved those inputs
-  by up to 13 ps. Its setup repair met setup (+1.1 ps at SS), and the
-  clock slew and port skew that run r11 failed now pass (58.4 ps against
-  60 ps, 37.9 ps against 42 ps).
+- The slice's second ECO needs two rounds: the first round's reroute moved
+  hold on five scan inputs by up to 13 ps past its 8 ps margin (run r13,
+  -4.9 ps at FF), and the second round repairs with 12 ps (run r15).
 - The ECO reroutes every signal wire because the detailed router, with the
   other nets' wires left in place, ended its first pass over the slice with
   3.9 million markers (run r13).
@@ -103,8 +99,11 @@ a cache folder.
   of it over the spine-facing band of slices 0 and 4 and the spine between
   them, and the detours cost about 350 ps of setup against a route with
   3 iterations (run r14). Repair on global-route parasitics routes every
-  change over the congested grid and did not end. The cause of the overflow
-  is not found yet.
+  change over the congested grid and did not end. The overflow lies where
+  the SRH walker's cells sit. A placement at a target density of 0.50,
+  routability-driven, left the walker where it was and made the tree
+  builder stop with a segmentation fault while cloning clock gates, so it
+  was taken out again (run r14 record). The cause is not settled.
 - The top's tree clocked the output stage's gated registers 47 ps before the
   mean, behind every one of the 200 worst setup endpoints; a clock-gate
   balance step now runs in the clock tree stage (-85.0 ps instead of
@@ -118,8 +117,9 @@ a cache folder.
   figure. That is above the specification's 2.5 mW per 64x256 at one access
   per cycle, and `power.macro_mw` can only add to it, so the IR figures are
   pessimistic estimates and no access-rate power is added.
-- The slice (final, run r11) and top (clock tree, run r12) are about 3.2 and 4.8 times the planned instance
-  counts (estimates of 26,000 and 16,000). The slice keeps two engines, the
+- The slice (final, run r15: 83,896) and top (clock tree, run r14: 79,406)
+  are about 3.2 and 5.0 times the planned instance counts (estimates of
+  26,000 and 16,000). The slice keeps two engines, the
   minimum for the throughput target (run r01).
 - Survivors that no port-level test can reach are listed in "Verification".
 - `make ci` runs its steps three at a time. A run of `.ci/run` in a fresh
