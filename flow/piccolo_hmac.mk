@@ -104,15 +104,19 @@ top-route: top-grt
 
 # The technology file's LEF paths count from the DEF's folder, so it is written for $(TOP_BUILD). The
 # slice's SRAM cells have no layout in the platform, so the merge lets them stay empty as the slice's does.
-# hold and setup on extracted parasitics, with only the changed nets rerouted
+# hold and setup on extracted parasitics, with only the changed nets given new global routes and every net
+# routed again along its guide; not in the chain to finish (see top-finish)
 top-eco: top-route
 	$(STAGE) $(TOP_BUILD)/stamps/eco --in $(TOP_BUILD)/5_route.odb $(TOP_BACKEND_INPUTS) $(SLICE_LEF) \
 	  flow/piccolo_hmac/routing_abstract.tcl flow/piccolo_hmac/gate_balance.tcl flow/common/eco.tcl flow/piccolo_hmac/eco.tcl \
 	  --out $(TOP_BUILD)/5_eco.odb \
 	  -- env SLICE_LEF=$(SLICE_LEF) $(TOP_BACKEND) -log $(TOP_BUILD)/logs/eco.log flow/piccolo_hmac/eco.tcl
 
-top-finish: top-eco
-	$(STAGE) $(TOP_BUILD)/stamps/finish --in $(TOP_BUILD)/5_eco.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/finish.tcl \
+# Finishing reads the routed database. The eco stage routes every net a second time, which at the top
+# takes as long as the detailed route itself (more than an hour on 8 threads), so hold and setup are
+# repaired at global route instead, and the eco stage runs only by name.
+top-finish: top-route
+	$(STAGE) $(TOP_BUILD)/stamps/finish --in $(TOP_BUILD)/5_route.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/finish.tcl \
 	  --out $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def \
 	  -- $(TOP_BACKEND) -log $(TOP_BUILD)/logs/finish.log flow/piccolo_hmac/finish.tcl
 	mkdir -p $(TOP_BUILD)/objects

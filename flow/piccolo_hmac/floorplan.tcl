@@ -46,10 +46,11 @@ set east_count [llength [get_ports m_res_*]]
 set pins_per_um [expr {1.0 / (2 * $m4_pitch) + 1.0 / (2 * $m6_pitch)}]
 set height_for_pins [expr {max($west_count, $east_count) / $pins_per_um + 2.0}]
 
-set spine_rows [expr {2 * int(ceil(max($height_for_buses, $height_for_pins) / (2 * $row_height)))}]
+set spine_need [expr {max($height_for_buses, $height_for_pins, $spine_min_height)}]
+set spine_rows [expr {2 * int(ceil($spine_need / (2 * $row_height) - 1e-6))}]
 set spine_height [expr {$spine_rows * $row_height}]
-puts [format "spine height %.2f um: buses need %.2f, %d stream pins need %.2f" \
-  $spine_height $height_for_buses [expr {max($west_count, $east_count)}] $height_for_pins]
+puts [format "spine height %.2f um: buses need %.2f, %d stream pins need %.2f, the floor is %.2f" \
+  $spine_height $height_for_buses [expr {max($west_count, $east_count)}] $height_for_pins $spine_min_height]
 
 # outline
 # slice origins sit on a grid common to the site and the M3 and M5 tracks, so every copy's pins stay on track

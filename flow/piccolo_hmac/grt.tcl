@@ -57,11 +57,29 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set setup_rounds [repair_setup_rounds 0 900]
 repair_design
 
-# Hold is left to the eco on the routed layout. On global-route parasitics every hold buffer costs an
-# incremental route over the whole grid, and the pass on run r12's netlist (3,403 endpoints) had not
-# ended after 48 minutes; the clock tree stage has repaired hold on placement parasitics already.
-
+# Hold is repaired here as well, on the global-route parasitics written out and read back as SPEF, so
+# that no hold buffer costs an incremental route. With the router updating every change, the hold pass
+# printed no progress line in 8 minutes on the 54 um spine (TNS -10.1 ns at FF), and on run r12's netlist
+# it had not ended after 48 minutes. The repair estimates the nets that it changes from placement, which
+# the placement estimate chosen before the SPEF is read makes it do. The hold buffers' nets are routed by
+# the incremental route that closes the stage, which is opened first so that the router hears of every
+# change.
 global_route -start_incremental
+set grt_spef $build/objects/grt.spef
+file mkdir $build/objects
+file delete {*}[glob -nocomplain [file rootname $grt_spef]*.spef]
+estimate_parasitics -global_routing -spef_file $grt_spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set corner_spef [expr {[file exists $grt_spef] ? $grt_spef : "[file rootname $grt_spef]_$corner.spef"}]
+  if {![file exists $corner_spef]} {
+    error "estimate_parasitics wrote neither $grt_spef nor $corner_spef"
+  }
+  read_spef -corner $corner $corner_spef
+}
+repair_hold
+repair_design
+
 legalize $block
 global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt \
   -congestion_iterations $congestion_iterations -allow_congestion

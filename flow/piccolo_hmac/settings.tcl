@@ -21,6 +21,11 @@ set macro_halo_y 1.08
 set spine_bus_wires 1350
 set band_share [expr {1.0 / 3.0}]
 set track_use 0.5
+# The spine's own cells wire on its horizontal layers too, which the bus count leaves out. At 37.8 um,
+# the height that the stream pins set, the first global route of run r14 read M2 and M4 in the spine
+# at 87 to 89% of their capacity along its whole length and left overflow on M2, M4 and M6 over the
+# west column, where the input stage, the walker and the dispatcher meet the column's slice pins.
+set spine_min_height 54.0
 
 # power grid
 set rail_width 0.018
