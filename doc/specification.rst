@@ -576,7 +576,9 @@ about 76 um high. The reserved M6 bands over the two slice rows add about
 for a slice 120 um high. With the bands the spine's tracks carry only
 the remainder, and its height is set by its cells and by the connections to
 the slice pins. The top floorplan run record gives the height chosen and the
-routing overflow.
+routing overflow: the stream pins alone ask for 37.8 um, on which the first
+global route overflowed along the spine, and the flow sets a floor of
+54.0 um, on which it leaves none (run r17).
 
 Slice
 ~~~~~

@@ -112,9 +112,9 @@ top-eco: top-route
 	  --out $(TOP_BUILD)/5_eco.odb \
 	  -- env SLICE_LEF=$(SLICE_LEF) $(TOP_BACKEND) -log $(TOP_BUILD)/logs/eco.log flow/piccolo_hmac/eco.tcl
 
-# Finishing reads the routed database. The eco stage routes every net a second time, which at the top
-# takes as long as the detailed route itself (more than an hour on 8 threads), so hold and setup are
-# repaired at global route instead, and the eco stage runs only by name.
+# Finishing reads the routed database. The eco stage routes every net a second time, and the top's
+# detailed route alone ran more than two hours on 8 threads (run r17), so hold and setup are repaired
+# at global route instead, and the eco stage runs only by name.
 top-finish: top-route
 	$(STAGE) $(TOP_BUILD)/stamps/finish --in $(TOP_BUILD)/5_route.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/finish.tcl \
 	  --out $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def \

@@ -206,6 +206,18 @@ runs that decided something are listed below the table.
      - 83,896
      - 54.90% of 34,623 um²
 
+   * - r17
+     - ``piccolo_hmac``
+     - 6c47610
+     - detailed route, stopped before it converged
+     - -83.0 (global route)
+     - -29701.8 (global route)
+     - +8.4 FF (global route)
+     - 0
+     - 4,328 after 7 iterations
+     - 82,265
+     - ``-``
+
 Records
 -------
 
@@ -222,3 +234,4 @@ Records
 - r13: slice, second ECO on the rerouted layout
 - r14: top rebuilt on the slice views of run r11
 - r15: slice, second round of the second ECO (run r16 is its sign-off run again, in the same record)
+- r17: top on a 54 um spine, to a routed layout

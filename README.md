@@ -22,29 +22,31 @@ by 94.1 ps), and the top output stage enables its clock gates from registers
 only (run r09 missed three gate enables by 84.4 ps). The slice was rebuilt on
 that RTL (run r11) and taken through two rounds of a second ECO on its
 rerouted layout (runs r13 and r15); its full `signoff` run on that layout
-(run r16) gives SIGNOFF PASS. The top was rebuilt on the slice views of run
-r11 (run r14) and stopped in its global-route stage, whose first route left
-613 overflow and read setup at -683 ps on global-route parasitics. No routed
-top, top GDS or full `signoff` run of the top exists yet, so the design as a
-whole is not signed off.
+(run r16) gives SIGNOFF PASS. The top was rebuilt on the final slice views
+with its spine raised from 37.8 to 54.0 um (run r17): its global route now
+leaves no overflow (run r14: 613) and meets hold at both corners, but its
+detailed route had not converged when it was stopped (4,328 markers after 7
+iterations, most where the hold buffers of the input ports clump at the west
+edge). No routed top, top GDS or full `signoff` run of the top exists yet,
+so the design as a whole is not signed off.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | setup +2.2 ps at SS, hold +10.2 ps at FF | `signoff`, run r16 |
-| Core clock, top | as above | -113.9 ps after the clock tree, -683.2 ps on the first global route before repair, hold -267.6 ps at FF there | run r14 |
+| Core clock, top | as above | -136.6 ps after the clock tree; -83.0 ps at the end of global route, hold +12.3 ps at SS and +8.4 ps at FF there (global-route parasitics); not extracted | run r17 |
 | Throughput, sustained four-SID headers | at most 13.0 cycles per header | 12.37 cycles (`FIGURE packet_interval_cycles`) | bench `+test=sustained` |
 | Slice utilization | 54% on the final layout, within one point | 54.90% | run r16 |
-| Channels between slices | at most 12 um | 11.232 um | run r03 |
+| Channels between slices | at most 12 um | 11.232 um | run r17, floorplan check |
 | M6 band for the top's buses | one third of the slice's M6 tracks | 1,014 free tracks for 1,012 needed | run r02, floorplan check |
 | SLVT share | at most 35% of instances | slice 21.50% of standard cells (final layout, r15); top 23.6% (placed, r03) | `scripts/check_slvt.tcl`, run r15; run r03 |
-| Mutants | 26 of 30 and 14 of 20 | top 28 and 18, slice 30 and 19 | `signoff --only mutants` at commit b5e4086 |
+| Mutants | 26 of 30 and 14 of 20 | top 28 and 18, slice 30 and 19 | `signoff --only mutants` at commit b5e4086; the top's passes again at commit 6c47610 (run r17) |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 100% | `signoff --only coverage` |
 | Static IR drop, slice share | 0.6% per rail | 0.49% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r16 |
 | Static IR drop, both levels | 3% per rail at 1.25 times peak power | not run (no routed top) | |
 | DRC, LVS | clean | slice clean | `signoff`, run r16 |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top not run | `signoff`, run r16 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top: lock, design, bench, coverage and mutants pass, the layout checks have no routed top | `signoff`, runs r16 and r17 |
 
 ## Building
 
@@ -95,20 +97,28 @@ a cache folder.
 - The ECO reroutes every signal wire because the detailed router, with the
   other nets' wires left in place, ended its first pass over the slice with
   3.9 million markers (run r13).
-- The top's first global route left 613 overflow in its 20 iterations, most
-  of it over the spine-facing band of slices 0 and 4 and the spine between
-  them, and the detours cost about 350 ps of setup against a route with
-  3 iterations (run r14). Repair on global-route parasitics routes every
-  change over the congested grid and did not end. The overflow lies where
-  the SRH walker's cells sit. A placement at a target density of 0.50,
-  routability-driven, left the walker where it was and made the tree
-  builder stop with a segmentation fault while cloning clock gates, so it
-  was taken out again (run r14 record). The cause is not settled.
-- The top's tree clocked the output stage's gated registers 47 ps before the
-  mean, behind every one of the 200 worst setup endpoints; a clock-gate
-  balance step now runs in the clock tree stage (-85.0 ps instead of
-  -113.9 ps on the same placement, run r14). Hold on the routed top is left
-  to an ECO stage that has not run.
+- The top's spine is 54.0 um high instead of the 37.8 um that its stream
+  pins ask for: at 37.8 um the spine's horizontal layers ran at 87 to 89% of
+  their capacity and the first global route overflowed (run r14). On the
+  taller spine the global route leaves no overflow and the global-route stage
+  repairs hold on its parasitics read back as SPEF (run r17).
+- The top's detailed route does not converge yet: 67,548 markers after its
+  first iteration, 4,328 after the seventh, at about 10 minutes an iteration
+  on 8 threads. The markers sit where cells clump: 5 um squares at the west
+  edge full to 99% with over 1,000 pins, where 4,009 hold buffers stand,
+  3,543 of them on the `s_hdr_` inputs, and the walker and `g_merge[2]`
+  (run r17).
+- Hold at the stream ports: the input and output stage registers are clocked
+  after the mean register clock from which the specification's 0 ps minimum
+  input delay counts, so hold repair delays every `s_hdr_` input and
+  `m_res_tready`, and the `m_res_tready` paths then miss setup by 83 ps. The
+  port registers need to be clocked at that mean; the clock tree stage
+  balances clock gates only where they are early.
+- After the top's tree, slices 3 and 7 are clocked 103.1 ps late: the
+  ungated tree nets near them all arrive too late, and the far feed chosen
+  was estimated at 475 ps and measured at 612.6 ps (run r17).
+- The top's ECO stage reroutes every net and is out of the chain to
+  finishing; hold and setup are repaired at global route.
 - The top has no routed database, GDS or full `signoff` run yet, so flat
   timing, the IR sum over both levels and the top's scan shift have not run.
 - The slice abstract still carries an M7 obstruction beyond its supply
@@ -117,8 +127,8 @@ a cache folder.
   figure. That is above the specification's 2.5 mW per 64x256 at one access
   per cycle, and `power.macro_mw` can only add to it, so the IR figures are
   pessimistic estimates and no access-rate power is added.
-- The slice (final, run r15: 83,896) and top (clock tree, run r14: 79,406)
-  are about 3.2 and 5.0 times the planned instance counts (estimates of
+- The slice (final, run r15: 83,896) and top (global route, run r17: 82,265)
+  are about 3.2 and 5.1 times the planned instance counts (estimates of
   26,000 and 16,000). The slice keeps two engines, the
   minimum for the throughput target (run r01).
 - Survivors that no port-level test can reach are listed in "Verification".
