@@ -66,7 +66,12 @@ proc repair_setup_and_hold {} {
   repair_hold
 }
 
-proc repair_hold {} {
+# The platform bars the HB delay cells with every other xp67 cell. They are freed for the first round
+# of hold passes, as in the slice, where they give about 38 ps at FF for the area of a BUFx4 against
+# 17 ps for a BUFx2, so the port paths take fewer cells. A round with them alone stopped at the walker's
+# sid_equal registers (RSZ-0064, -132.7 ps at FF after global route), so a second round without them
+# repairs what is left.
+proc hold_passes {} {
   global hold_margin hold_buffer_percent
   set block [ord::get_db_block]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -79,6 +84,14 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
+}
+
+proc repair_hold {} {
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  hold_passes
+  set_dont_use $delay_cells
+  hold_passes
 }
 
 proc write_timing_summary {file_name} {
