@@ -109,12 +109,13 @@ left no overflow. From ``reports/grt.rpt``::
 
 The hold buffers cost setup TNS (-0.9 ns before them, -29.7 ns after). The
 worst endpoints are now the output stage's ``m_res_tdata`` registers at
--83.0 ps; on one of them, read on a reloaded copy of the database with
-placement parasitics, the path from the ``m_res_tready`` port runs through
+-83.0 ps; on one of them, read on a reloaded copy of the database (whose
+wires were then estimated without the global routes, so the slack read
+there is not the stage's), the path from the ``m_res_tready`` port runs through
 four hold buffers of about 175 ps at SS before the output stage's logic.
-The port's minimum input delay is the specification's 0 ps from the mean
-register clock, and the output stage's registers are clocked after that
-mean, so hold there asks for delay that setup then lacks.
+The port's minimum input delay is the specification's 0 ps from the clock
+of the register nearest the mean, so hold there asks for delay that setup
+then lacks (see the open items).
 
 Detailed route
 --------------
@@ -134,16 +135,47 @@ edge, most on M2 to M4, end-of-line keep-outs and shorts), 325 at x 50 to
 ``g_merge[2]``. Read on the global-route database, these are the densest
 parts of the spine: 5 um squares at the west edge hold cells over 99% of
 their area with 1,045 to 1,166 pins each, and 4,009 of the layout's hold
-buffers lie within 15 um of that edge. They are the hold buffers on the
-``s_hdr_`` inputs, whose minimum input delay is the specification's 0 ps
-from the mean register clock while the input stage's registers are clocked
-later than that mean. The same holds at ``m_res_tready`` (see global route).
+buffers lie within 15 um of that edge, most of them on the ``s_hdr_``
+inputs.
 
 The hold buffers at those ports were inserted by the global-route stage's
 hold repair (traced back from the buffer inputs within 15 um of the west
 edge: 2,738 to ``s_hdr_tdata``, 436 to ``s_hdr_tkeep``, 361 to
 ``s_hdr_tuser``, 8 to ``s_hdr_tlast`` and ``s_hdr_tvalid``, 466 to
 registers and gates).
+
+Trials for the next run
+-----------------------
+
+Both ran outside the flow, in copies of the checkout, on this run's
+placement or floorplan.
+
+- HB delay cells in the top's hold passes, as in the slice (clock tree and
+  global-route stages run again on this run's placement). The global-route
+  stage ended with 72,968 instances (this run: 82,265), setup WNS
+  -111.8 ps with TNS -8,088.6 ps (this run: -83.0 ps, -29,701.8 ps), and
+  1,503 hold cells within 15 um of the west edge (this run: 4,009), which
+  no longer holds the densest 5 um squares. But hold was not met: each hold
+  pass stopped at ``u_srh_walker/sid_equal[10]`` (``RSZ-0064``, unable to
+  repair within margin) and left -124.3 ps at SS and -132.7 ps at FF. The
+  same endpoint is the worst at the start of this run's hold pass too.
+- The same with a second round of hold passes without the HB cells after
+  the first (commit 0c29d8d, clock tree and global-route stages run
+  again on this run's placement). After the clock tree: hold +5.3 ps at SS
+  and +9.6 ps at FF, setup -134.4 ps, 70,142 instances (this run: 76,046).
+  At the end of global route, with no overflow::
+
+    setup WNS -73.6 ps, TNS -6567.2 ps at SS, 157.7 ps at FF
+    hold WNS 10.9 ps at SS, 8.7 ps at FF
+    hold WNS with scan_en at 1 36.6 ps at SS, 10.5 ps at FF
+    instances 73138, slew violations 57
+
+  with 1,537 hold cells within 15 um of the west edge (this run: 4,009).
+  The flow takes this from that commit on; its detailed route has not run.
+- A placement padding of one site on each side of every top cell left the
+  densest 5 um squares as they were (48 over 60% of their area, against 47
+  without it); the clock tree stage ran on it without the segmentation
+  fault of run r14's lower-density trial.
 
 Functional checks
 -----------------
@@ -162,13 +194,17 @@ Open
   sign-off run of the top exists. Its markers sit where the hold buffers of
   the input ports clump at the west edge, at the walker and at
   ``g_merge[2]``.
-- Hold at the stream ports: the input stage and the output stage are
-  clocked after the mean register clock from which the specification's
-  0 ps minimum input delay counts, so hold repair delays every ``s_hdr_``
-  input and ``m_res_tready``. Clocking the port registers at that mean
-  (as the sign-off check of clocks asks, "near their mean arrival") would
-  remove those buffers; the clock tree stage balances gates only where
-  they are early.
+- Hold at the stream ports. The port registers are clocked at the mean
+  after the tree: on the clock tree database with placement parasitics the
+  input stage's 1,287 registers average 758.5 ps at SS, the output stage's
+  1,967 average 744.7 ps, all 10,001 core registers 756.3 ps. The hold
+  demand at the ports comes from the specification's 0 ps minimum input
+  delay, counted from the register nearest that mean, with the 5% early and
+  late derates on two clock paths of about 750 ps that share only the root.
+  The hold pass met it with chains of BUFx2 (four on the ``m_res_tready``
+  path read at global route), which clump at the west edge. The top's hold
+  passes now use the HB delay cells first, as the slice's do (see the
+  trials); that flow has not been routed yet.
 - Slices 3 and 7 are clocked 103.1 ps late after the clock tree (see
   there).
 - The top ECO stage is out of the chain to finishing; it routes every net

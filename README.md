@@ -108,12 +108,19 @@ a cache folder.
   edge full to 99% with over 1,000 pins, where 4,009 hold buffers stand,
   3,543 of them on the `s_hdr_` inputs, and the walker and `g_merge[2]`
   (run r17).
-- Hold at the stream ports: the input and output stage registers are clocked
-  after the mean register clock from which the specification's 0 ps minimum
-  input delay counts, so hold repair delays every `s_hdr_` input and
-  `m_res_tready`, and the `m_res_tready` paths then miss setup by 83 ps. The
-  port registers need to be clocked at that mean; the clock tree stage
-  balances clock gates only where they are early.
+- Hold at the stream ports: the specification's minimum input delay is 0 ps
+  from the clock of the register nearest the mean, and with the 5% early and
+  late derates on two clock paths of about 750 ps that share little, every
+  `s_hdr_` input and `m_res_tready` needs delay for hold. The port registers
+  themselves are clocked at the mean after the tree (input stage 758.5 ps,
+  all core registers 756.3 ps at SS on placement parasitics). Hold repair
+  met it with chains of BUFx2, which clump at the west edge, and the
+  `m_res_tready` paths then missed setup by 83 ps (run r17). The top's hold
+  passes now take the HB delay cells first and BUFx2 for the rest: on the
+  same placement the global-route stage ends with hold met, setup -73.6 ps
+  (TNS -6.6 ns against -29.7 ns), 73,138 instances against 82,265 and 1,537
+  hold cells at the west edge against 4,009 (run r17 record, trials); that
+  flow has not been through detailed route.
 - After the top's tree, slices 3 and 7 are clocked 103.1 ps late: the
   ungated tree nets near them all arrive too late, and the far feed chosen
   was estimated at 475 ps and measured at 612.6 ps (run r17).
