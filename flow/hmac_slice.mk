@@ -109,7 +109,8 @@ slice-eco-timing2: slice-eco-timing
 
 # last setup and clock-pin repair, with only the changed nets routed again
 slice-eco-final: slice-eco-timing2
-	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/eco_final --in $(SLICE_BUILD)/5_eco_timing2.odb $(SLICE_TCL) $(SLICE_SDC) \
+	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/eco_final --in $(SLICE_BUILD)/5_eco_timing2.odb \
+	  $(SLICE_BUILD)/objects/5_eco_timing2.spef $(SLICE_TCL) $(SLICE_SDC) \
 	  flow/hmac_slice/hold.tcl flow/common/eco.tcl flow/common/eco_changed_nets.tcl flow/common/eco_scratch_route.tcl \
 	  flow/hmac_slice/eco_final.tcl --out $(SLICE_BUILD)/5_eco_final.odb \
 	  -- $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/eco_final.log flow/hmac_slice/eco_final.tcl

@@ -22,7 +22,11 @@ set_dont_use $dont_use_cells
 set_thread_count 8
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-eco_extract $platform_dir/rcx_patterns.rules $build_dir/objects/5_eco_final_before.spef
+# The wires are read from the previous stage's extraction, not extracted again: extraction puts every
+# net's wire into connected order, and the DEF written from such a wire leaves out the end extension at
+# a point inside a path. In a trial 17 M2 ends of untouched nets were then missing from the GDS.
+read_spef -corner slow $build_dir/objects/5_eco_timing2.spef
+read_spef -corner fast $build_dir/objects/5_eco_timing2.spef
 set report_lines [list [eco_timing_line "before"]]
 set before [eco_snapshot $block]
 global_route -start_incremental
