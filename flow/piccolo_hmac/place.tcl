@@ -36,7 +36,7 @@ foreach n {0 1 2 4 5 6} {
     set y1 [expr {[$west yMax] - $reach}]
     if {[list $west_slice $east_slice] eq $port_slices} {
       set y0 [expr {$y0 + int($port_reach * $dbu)}]
-      lappend port_openings [list [expr {[$west xMax] + $side}] [$core yMin] [expr {[$east xMin] - $side}] $y0]
+      lappend port_openings [list [expr {[$west xMax] + $side}] [$core yMin] [expr {[$east xMin] - $side}] $y1]
     }
   }
   set x0 [expr {[$west xMax] + $side}]
@@ -62,8 +62,7 @@ foreach n {0 1 2 4 5 6} {
 # The input stage, the walker's byte windows and the first broadcast stage share the spine's west end.
 # Run r19's detailed route left 1,671 of its 1,700 markers there after ten iterations, with up to 36
 # pins per um2, so the legalizer keeps a free site beside each of their cells. Global placement reads no
-# instance padding, and a density target of 0.55 for the whole spine cost 110 ps of setup at global
-# route in a trial, so global placement inflates the cells of congested bins instead.
+# instance padding, so the walker is spread by the density target below.
 set west_cells {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -74,13 +73,18 @@ foreach inst [$block getInsts] {
 set_placement_padding -instances $west_cells -left $west_padding -right $west_padding
 
 # global placement
-global_placement -timing_driven -routability_driven -density $place_density
+# Cells are spread by the density target alone. Routability-driven inflation, tried on run r19's
+# netlist, packed the spine's middle third to 37 to 41% of its area and left the southern bands at 4 to
+# 13%, and the detailed route's markers gathered there.
+global_placement -timing_driven -density $place_density
 
-# port opening
-# The port channel's south end is kept for the port buffers, but global placement reads no blockage.
-# Run r19 ended with 244 cells of the AXI4-Lite slave and the register file there, 170 um from the rest
-# of their logic, so every cell that global placement leaves there goes to the channel's spine end before
-# the ports are buffered.
+# port channel
+# The port channel's south end is kept for the port buffers and its two windows for the clock trunk's
+# repeaters, but global placement reads no blockage. Run r19 ended with 244 cells of the AXI4-Lite slave
+# and the register file in the south end, 170 um from the rest of their logic, and in a trial at density
+# 0.55 legalization put the register file's counters into the windows, where their gated clock reached
+# 297 ps of slew. So every cell that global placement leaves anywhere in the channel below its open end
+# goes to the channel's spine end before the ports are buffered.
 lassign [lindex $port_openings 0] x0 y0 x1 y1
 set spine_end [[[$block findInst [lindex $port_slices 0]] getBBox] yMax]
 set moved 0
@@ -94,7 +98,7 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-puts "port opening: $moved cells moved to the spine"
+puts "port channel: $moved cells moved to the spine"
 
 # scan chain 8
 # The chain starts and ends at its ports in the south channel under the middle of the spine. It runs

@@ -41,7 +41,9 @@ set scan_master SDFHx1
 set scan_strip_width 5.4
 
 # placement
-set place_density 0.70
+# The spine is 20% full on average, so this target sets how far the walker spreads: at 0.70 its densest
+# 25 um2 bin held 912 pins, at 0.55 518 (run r24)
+set place_density 0.55
 set west_padding 1
 # half a slice width and more, so a cell that global placement leaves over a slice reaches a channel
 set legalize_displacement 100
@@ -108,6 +110,20 @@ proc legalize {block} {
       lappend keepouts [list [expr {[$box xMin] - $side}] [$box yMin] [expr {[$box xMax] + $side}] [$box yMax]]
     }
   }
+  # A channel's keep-out can come in pieces with the clock trunk's windows between them. A cell in any
+  # piece goes to the channel's open end at the spine, never into a window.
+  set spine_ends [dict create]
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    set key [list $x0 $x1 [expr {$y0 > $middle_y}]]
+    if {![dict exists $spine_ends $key]} {
+      dict set spine_ends $key [expr {$y0 > $middle_y ? $y0 : $y1}]
+    } elseif {$y0 > $middle_y} {
+      dict set spine_ends $key [expr {min([dict get $spine_ends $key], $y0)}]
+    } else {
+      dict set spine_ends $key [expr {max([dict get $spine_ends $key], $y1)}]
+    }
+  }
   set moved 0
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
@@ -117,10 +133,11 @@ proc legalize {block} {
     foreach box $keepouts {
       lassign $box x0 y0 x1 y1
       if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set spine_end [dict get $spine_ends [list $x0 $x1 [expr {$y0 > $middle_y}]]]
         if {$y0 > $middle_y} {
-          set y [expr {$y0 - [[$inst getMaster] getHeight]}]
+          set y [expr {$spine_end - [[$inst getMaster] getHeight]}]
         } else {
-          set y $y1
+          set y $spine_end
         }
         $inst setLocation $x $y
         incr moved
