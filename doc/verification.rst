@@ -187,7 +187,8 @@ clock-slew script finds no clock-path slew limit in the slice's SDC and so
 measures nothing there, and the four-state simulation passes on the RTL of
 commit 647f41e and on the registered-ready output stage of commit 868efad.
 On the slice rebuilt in run r20 the scan shift passes again from three
-initial states and the SLVT share is 21.51%.
+initial states and the SLVT share is 21.51%, and after the last ECO of run
+r23, which signed the slice off, 21.47% with the scan shift passing again.
 On the routed top of run r18 the scan shift passes through all nine chains
 (11 min 33 s for both levels, against about 4.6 hours in Icarus), every
 n-well reaches a tap (5,796 of 5,796), and flat timing and the IR sum fail

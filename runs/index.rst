@@ -275,6 +275,39 @@ runs that decided something are listed below the table.
      - see the record
      - 70,942
      - ``-``
+   * - r23
+     - ``hmac_slice``
+     - 360f0e3, on run r20's layout after its second timing round
+     - last ECO, GDS and full sign-off run (SIGNOFF PASS)
+     - +13.2 (sign-off)
+     - 0 (sign-off)
+     - +11.4 FF (sign-off)
+     - 0
+     - 0
+     - 84,037
+     - 54.94% of 34,623 um²
+   * - r24 t7
+     - ``piccolo_hmac``
+     - 30295aa's placement on run r19's grid database (slice views of r16)
+     - global route
+     - -56.5 (global route)
+     - -398.9 (global route)
+     - +8.9 FF (global route)
+     - 0
+     - ``-``
+     - 71,101
+     - ``-``
+   * - r25
+     - ``piccolo_hmac``
+     - 30295aa (slice views of r23)
+     - global route; detailed route started
+     - -143.6 (global route)
+     - -8,856.7 (global route)
+     - +7.5 FF (global route)
+     - 0
+     - ``-``
+     - 71,731
+     - ``-``
 
 Records
 -------
@@ -298,3 +331,6 @@ Records
 - r20: slice rebuilt for the tag RAM's grid
 - r21: top placement trials for the walker's crowding and the config logic
 - r22: slice ECO with only the changed nets routed, a trial
+- r23: slice, last ECO with only the changed nets routed
+- r24: top placement trials for an even spread of the spine
+- r25: top rebuilt on the even spread and the slice of run r23

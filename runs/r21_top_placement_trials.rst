@@ -128,4 +128,4 @@ finish. The placement change of trial t2 is committed as the flow's
 current state and is not a fix: the next placement must spread the spine's
 cells over its height, and the config domain's gated trees need their gates
 near their registers.
-The placement picture of trial t2 is ``doc/images/piccolo_hmac_place.png``.
+The placement picture of trial t2 is ``doc/images/piccolo_hmac_place.png`` at commit f00200f; run r25 replaced it.

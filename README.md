@@ -14,49 +14,45 @@ The routed top of run r18, drawn by the top's picture stage: eight slices
 in two rows (R0 north, MX south) with the reserved M6 band on each
 spine-facing edge, the spine's units by colour with the input stage and
 walker at the west end and the output stage at the east, and the spine's
-routing by layer below. The routed and placed slice of run r20 and the
-placed top of run r21's trial t2 are in `doc/images/`.
+routing by layer below. The routed slice of run r23, the placed slice of
+run r20 and the placed top of run r25 are in `doc/images/`.
 
-**Status: not signed off.** The RTL was frozen at commit 0684d07. Three
-later changes, each with a reason from a report, are in commits 647f41e
-(the slice's registered output beat, run r10; the top's output-stage gate
-enables, run r09) and 868efad (the top's output stage with a registered
-ready, run r18: -141.0 ps from `m_res_tready`). The slice's full `signoff`
-run on its layout of run r15 gave SIGNOFF PASS (run r16). Rebuilt for its
-tag RAM's grid (run r20), the slice passes 26 checks and fails `slack`,
-`clocks` and `record`: the second ECO round's reroute of every net left
-setup -45.8 ps at SS from `out_ready` into the output stage's `user_value`
-registers (15 endpoints), where run r15 ended at +2.2 ps on the same
-scripts, and one clock pin at 63.2 ps against 60 ps. The top's first routed
-layout (run r18) failed sign-off on its clock distribution, grid vias,
-output port, scan wiring and synthesis naming. Each of those has a fix in
-this repository, and the top was rebuilt with them (run r19), but its
-detailed route stopped at 1,700 markers after iteration 10, crowded in the
-walker at the west end. Two placement trials (run r21) halve the walker's
-pin density and reach global route with no overflow, at the cost of setup
-(-68.3 ps in the core clock, -123.3 ps in the config clock at global route)
-and config-clock hold. Trial t2's detailed route stood at 5,939 markers after
-iteration 3 (run r19: 5,357), now spread along the middle of the spine, so
-the routing room of the spine's middle is still open. No sign-off run has judged
-a top built after run r18.
+**Status: the slice is signed off, the top is not.** The RTL was frozen
+at commit 0684d07. Three later changes, each with a reason from a report,
+are in commits 647f41e (the slice's registered output beat, run r10; the
+top's output-stage gate enables, run r09) and 868efad (the top's output
+stage with a registered ready, run r18: -141.0 ps from `m_res_tready`).
+The slice, rebuilt for its tag RAM's grid (run r20) and given a last ECO
+that routes only the nets it changes (run r23, commit 360f0e3), passes its
+full `signoff` run: SIGNOFF PASS, 28 checks, setup +13.2 ps at SS and hold
++11.4 ps at FF. The top's first routed layout (run r18) failed sign-off on
+its clock distribution, grid vias, output port, scan wiring and synthesis
+naming. Each of those has a fix in this repository, and the top was
+rebuilt with them (run r19), but its detailed route stopped at 1,700
+markers after iteration 10, crowded in the walker at the west end. The
+placement now spreads the spine's cells evenly over its height at a
+density target of 0.55 (run r24: the walker's densest bin 912 to 518 pins,
+setup -56.5 ps at global route in a trial), and the top was rebuilt on it
+with the slice of run r23 (run r25, see its record). No sign-off run has
+judged a top built after run r18.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | run r16: setup +2.2 ps at SS, hold +10.2 ps at FF; run r20 (tag RAM grid): setup -45.8 ps at SS on 15 endpoints | `signoff`, runs r16 and r20 |
+| Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | setup +13.2 ps at SS, hold +11.4 ps at FF, clock pin slew 52.0 ps at TT, port skew 38.2 ps | `signoff`, run r23 |
 | Core clock, top | as above | setup -141.0 ps at SS, hold -85.1 ps at FF and -706.4 ps in shift mode at SS, on extracted parasitics (run r18); setup -93.5 ps (config clock; core clock -9.5 ps) and hold -9.0 ps at FF at global route (run r19, not signed off) | `signoff`, run r18; global-route report, run r19 |
 | Throughput, sustained four-SID headers | at most 13.0 cycles per header | 12.37 cycles (`FIGURE packet_interval_cycles`) | bench `+test=sustained` at commit 868efad |
-| Slice utilization | 54% on the final layout, within one point | 54.90% | run r16 |
+| Slice utilization | 54% on the final layout, within one point | 54.94% | run r23 |
 | Channels between slices | at most 12 um | 11.232 um | run r17, floorplan check |
 | M6 band for the top's buses | one third of the slice's M6 tracks | 1,014 free tracks for 1,012 needed | run r02, floorplan check |
-| SLVT share | at most 35% of instances | slice 21.50% (final layout, r15), top 20.60% (final layout, r18), of standard cells | `scripts/check_slvt.tcl` |
+| SLVT share | at most 35% of instances | slice 21.47% (final layout, r23), top 20.60% (final layout, r18), of standard cells | `scripts/check_slvt.tcl` |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 18, slice 30 and 19 | `signoff --only mutants` at commit b5e4086; the top's passes again at commit 6c47610 (run r17) and in run r18's full run |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 100% | `signoff --only coverage` |
-| Static IR drop, slice share | 0.6% per rail | 0.49% on the worse rail (r16), 0.48% (r20) (estimate: SRAM power from Liberty) | `signoff`, runs r16 and r20 |
+| Static IR drop, slice share | 0.6% per rail | 0.48% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r23 |
 | Static IR drop, both levels | 3% per rail at 1.25 times peak power | VDD 2.021%, VSS 13.739% (the top alone drops 10.5% on VSS at one clock buffer, on a rail with 20 of 69 via stacks; the grid now gives it 69); estimates | `scripts/ir_sum.py`, run r18 |
-| DRC, LVS | clean | slice clean on a fifth of its windows (r16, and r20 with the new tag RAM grid); top: 77,970 V6 spacing markers in the grid's M2-M7 via stacks and 384 M4 width markers on the slice tag RAM's via pads (675 of 3,375 windows), 23 shorts from 167 detailed-route markers, 2,928 n-wells reported without a tap (a tool row: the own check finds every n-well tapped) | `signoff`, runs r16 and r18; `make well-taps` |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (r16), SIGNOFF FAIL on its rebuilt layout (r20: slack, clocks, record); top SIGNOFF FAIL: equiv, rtl, routing, ir, drc, lvs, slack, clocks and electrical fail, the other checks pass but for pending rows from before routing | `signoff`, runs r16, r18 and r20 |
+| DRC, LVS | clean | slice clean (r23); top: 77,970 V6 spacing markers in the grid's M2-M7 via stacks and 384 M4 width markers on the slice tag RAM's via pads (675 of 3,375 windows), 23 shorts from 167 detailed-route markers, 2,928 n-wells reported without a tap (a tool row: the own check finds every n-well tapped) | `signoff`, runs r18 and r23; `make well-taps` |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (r23); top SIGNOFF FAIL (r18): equiv, rtl, routing, ir, drc, lvs, slack, clocks and electrical fail, the other checks pass but for pending rows from before routing | `signoff`, runs r18 and r23 |
 
 ## Building
 
@@ -104,12 +100,6 @@ a cache folder.
 
 Every open item of the sign-off command is a row in `signoff/pending`.
 
-- The slice of run r20, rebuilt for its tag RAM's grid (no 312 x 96 nm
-  M4 pad is left), misses setup by 45.8 ps at SS from `out_ready` into the
-  output stage and has one clock pin at 63.2 ps against 60 ps at TT. Both
-  came from the second ECO round's reroute of every net; run r15 on the same
-  scripts ended at +2.2 ps. They stand as pending rows with the record
-  check.
 - The top's detailed route does not converge: run r19 stopped at 1,700
   markers, crowded in the walker, and run r21's placement, which halves the
   walker's pin density, routes no better (5,939 markers after iteration 3
@@ -129,15 +119,14 @@ Every open item of the sign-off command is a row in `signoff/pending`.
   slave's read gate drives its registers from afar and they spread from 511
   to 805 ps (setup -123.3 ps, hold -47.6 ps at global route).
 - The top's ECO stage on extracted parasitics is not in the chain to
-  finishing, and the flow's ECOs still route every net again (the slice's
-  three ECO stages and the top's). Traced on the slice: with the other nets'
-  wires kept, the detailed router's passes flag every via of a kept wire as
-  a cut short against its own net (890 in one 4 um window of an unchanged
-  slice, which the router's own check finds clean), and no incremental
-  route of the slice finished within 12 GB. A trial that routes only the
-  changed nets in a second session, with every other net held as special
-  wiring (run r22), routed a 100-cell change clean but did not finish a
-  hold round's 977 buffers within 14 GB, so it is not in the flow.
+  finishing, and the slice's first three ECO stages and the top's still
+  route every net again. With the other nets' wires kept, the detailed
+  router's passes flag every via of a kept wire as a cut short against its
+  own net (890 in one 4 um window of an unchanged slice). The slice's last
+  ECO stage (run r23) routes only the nets it changes, in a second session
+  with every other net held as special wiring, and left 838 nets routed
+  clean in two sessions of about 7 minutes; a hold round's change set (977
+  buffers in run r22) has not finished that way within 14 GB.
 - Hold at the stream ports: the minimum input delay is 0 ps from the mean
   arrival, and with the 5% derates on two clock paths of about 650 ps that
   share only their first part, the stream inputs need delay for hold
@@ -156,7 +145,7 @@ Every open item of the sign-off command is a row in `signoff/pending`.
   figure. That is above the specification's 2.5 mW per 64x256 at one access
   per cycle, and `power.macro_mw` can only add to it, so the IR figures are
   pessimistic estimates and no access-rate power is added.
-- The slice (final, run r20: 83,904) and top (run r19 at global route:
+- The slice (final, run r23: 84,037) and top (run r19 at global route:
   70,422) are about 3.2 and 4.4 times the planned instance counts
   (estimates of 26,000 and 16,000). The slice keeps two engines, the
   minimum for the throughput target (run r01).
