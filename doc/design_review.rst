@@ -155,7 +155,7 @@ stage. The architecture was changed for each finding as listed, and
        two thirds of its length, for a repeater of the trunk and one of
        ``cfg_clk`` each, so no clock wire there is longer than 80 um.
      - Clock tree stage report (trunk arrivals), clock slew at sign-off
-     - Trunk and config repeaters 29 to 33 ps a stage at SS, both chains 127 ps at the channel's top (run r19, clock tree stage); slew judged at sign-off, not run yet
+     - Trunk and config repeaters 29 to 33 ps a stage at SS, both chains 127 ps at the channel's top (run r19, clock tree stage), 127.4 and 128.4 ps in run r25; slew judged at sign-off, not run yet
    * - R3-2
      - Each path from the pin to a column tap is 507 um, not 470 um, and
        needs eight repeaters, so the taps sit near 370 ps at SS and the top
@@ -164,7 +164,7 @@ stage. The architecture was changed for each finding as listed, and
      - The figures are restated, and the plan claims balance, not lower
        latency, as the gain.
      - Clock tree stage report (column means, slice pins)
-     - Taps 373 to 379 ps, slice pins 401 to 405 ps, column means 654 to 657 ps at SS (run r19, clock tree stage)
+     - Taps 373 to 379 ps, slice pins 401 to 405 ps, column means 654 to 657 ps at SS (run r19, clock tree stage); taps 370.5 to 381.0 ps, slice pins 398.0 to 405.0 ps, column means 627.6 to 650.5 ps (run r25)
    * - R3-3
      - The config clock's delay buffers are matched at SS only. Cells scale
        by about 0.49 from SS to FF and the partly wire trunk by 0.59, so at
@@ -187,7 +187,7 @@ stage. The architecture was changed for each finding as listed, and
        stages.
      - Clock tree stage report (config registers in ``shift``), hold in
        ``shift`` at sign-off
-     - Config registers 646 ps against a core mean of 610 ps in shift before repair, on the trunk one window below the mux (run r19, clock tree stage); sign-off's shift hold not run yet
+     - Config registers 646 ps against a core mean of 610 ps in shift before repair, on the trunk one window below the mux (run r19, clock tree stage), 648.3 against 600.1 ps in run r25; sign-off's shift hold not run yet
    * - R3-5
      - A release decided from the registered occupancy alone ignores a beat
        released in the cycle before. With ready falling in cycle 6, the beat

@@ -8,10 +8,11 @@ the east edge, an AXI4-Lite master for software, and power through the bump
 array over the block. Ports, registers and reset behaviour are specified in
 "Interface", and sizes and timing budgets in "Specification".
 
-This release is not signed off. The figures below name the run that gave
-them. Runs r15 and r16 are the slice's layout and its sign-off, run r18 is
-the first routed top, and run r19 is the top rebuilt on the clock trunk,
-measured up to global route.
+The slice is signed off and the top is not. The figures below name the
+run that gave them. Run r23 is the slice's final layout and its sign-off,
+run r18 is the first routed top, and runs r19 and r25 are the top rebuilt
+on the clock trunk and then on an even spread of the spine, measured at
+their clock tree and global route stages.
 
 Clocks
 ------
@@ -29,31 +30,31 @@ In test mode the config domain runs on ``clk`` and ``cfg_clk`` is not used.
 Both clock pins stand side by side on the south edge. Inside, ``clk``
 climbs the port channel between the middle slice columns to an H-tree along
 the spine, and ``cfg_clk`` climbs beside it to the config clock mux. The
-insertion delays below are from the clock tree stage of run r19 at SS,
+insertion delays below are from the clock tree stage of run r25 at SS,
 before routing. The final layout's figures come with its sign-off run.
 
-.. list-table:: Clock arrival after the pin, run r19, SS
+.. list-table:: Clock arrival after the pin, run r25, SS
    :header-rows: 1
 
    * - Sinks
      - Arrival
    * - Column taps of the H-tree
-     - 372.8 to 378.5 ps
+     - 370.5 to 381.0 ps
    * - Slice ``clk`` pins
-     - 400.8 to 404.6 ps
+     - 399.0 to 406.0 ps
    * - Top registers on ``clk``, mean of each column
-     - 654.0 to 656.6 ps
+     - 627.6 to 650.5 ps
    * - Top registers on ``clk``, spread inside a column
-     - 555 to 741 ps
+     - 556.1 to 715.6 ps
    * - Slice registers, slice pin plus the slice view's insertion of 238 ps
-     - 10.8 to 16.4 ps before the mean of their column
-   * - Config registers on ``cfg_clk``
-     - 448 to 781 ps
+     - 11.7 ps before to 13.9 ps after the mean of their column
+   * - Config registers on ``cfg_clk``, mean of the gated and of the others
+     - 394.9 and 390.3 ps
 
-Inside the slice, its own sign-off measured a clock latency of 358.5 ps at
-SS, a skew of 86.1 ps and a skew of 37.2 ps between its port registers
-against the limit of 42 ps (run r15, repeated in run r16). The skew at the
-top's port registers has not been measured on run r19. Run r18, on the
+Inside the slice, its own sign-off measured a clock latency of 357.7 ps at
+SS, a skew of 93.4 ps and a skew of 38.2 ps between its port registers
+against the limit of 42 ps (run r23). The skew at the top's port registers
+has not been measured since run r18. Run r18, on the
 clock distribution that run r19 replaced, read 70.6 ps on ``clk`` and
 101.4 ps on ``cfg_clk`` at SS, against limits of 42 ps and 84 ps.
 
@@ -63,8 +64,8 @@ Port timing
 Outside delays are counted from the mean clock arrival at the block's
 registers, which the constraints take from the register nearest that mean.
 The chip must therefore clock the parser's and the receiver's registers at
-about the same time as the block's registers, which is about 655 ps after
-the ``clk`` pin at SS (run r19). The minimum input delay is 0 ps, so inputs
+about the same time as the block's registers, which is about 630 to 650 ps
+after the ``clk`` pin at SS (run r25). The minimum input delay is 0 ps, so inputs
 must not change before that mean arrival.
 
 .. list-table:: Outside delays in mode ``func``
@@ -115,7 +116,9 @@ The budgets are not yet met on a routed top. Run r18's sign-off missed
 setup by 141.0 ps from ``m_res_tready``, and run r19 registers that ready.
 At global route run r19 read setup -9.5 ps in the core clock (inside the
 walker) and -93.5 ps in the config clock (worst at ``s_axil_rdata[25]``),
-and hold -9.0 ps at FF.
+and hold -9.0 ps at FF. Run r25 reads -143.6 ps in the core clock (in the
+walker and at ``m_res_tdata``), +125.4 ps in the config clock and hold
++7.5 ps at FF at global route.
 
 Resets
 ------
@@ -304,11 +307,11 @@ bumps is not part of this budget.
      - Value
      - Run
    * - Slice power, peak workload
-     - 22.97 mW
-     - r15 sign-off
+     - 22.98 mW
+     - r23 sign-off
    * - Slice drop, worse rail
-     - 0.49%
-     - r16 sign-off
+     - 0.48%
+     - r23 sign-off
    * - Both levels, 1.25 times peak power
      - VDD 2.021%, VSS 13.739% (fails)
      - r18 sign-off of the top with r16's slice
@@ -354,14 +357,12 @@ changes the memories, and the block contains no memory self-test.
 Known limits of this release
 ----------------------------
 
-- No level of this release is signed off. The slice of run r16 passed its
-  sign-off. Rebuilt for its tag RAM's grid (run r20), it misses setup by
-  45.8 ps at SS from ``out_ready`` into the output stage (15 endpoints),
-  so its timing views are not final.
+- The top is not signed off. The slice passed its sign-off in run r23, so
+  its views of that run are final.
 - The top's last finished layout is that of run r18, with ``clk`` on the
   west edge. The pin order file follows the floorplan of run r19, with
   ``clk`` on the south edge, so the hand-off check fails on that layout's
-  west and south edges. The slice's final layout of run r15 matches its
+  west and south edges. The slice's final layout of run r23 matches its
   file.
 - Run r19's detailed route was stopped with 1,700 markers after iteration
   10. The placement trials of run r21 have not routed better, so the top
