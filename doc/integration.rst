@@ -364,10 +364,11 @@ Known limits of this release
   ``clk`` on the south edge, so the hand-off check fails on that layout's
   west and south edges. The slice's final layout of run r23 matches its
   file.
-- Run r19's detailed route was stopped with 1,700 markers after iteration
-  10. The placement trials of run r21 have not routed better, so the top
-  has no routed layout after run r18, and its port skew, slack on extracted
-  parasitics and IR drop have not been measured since.
+- The top has no finished layout after run r18. Run r19's detailed route
+  was stopped with 1,700 markers after iteration 10, and run r25's stood
+  at 894 after iteration 10 when this release was written, so the top's
+  port skew, slack on extracted parasitics and IR drop have not been
+  measured since run r18.
 - The stream inputs need hold buffers at the west edge (1,391 in run r19 at
   global route), because their minimum input delay is 0 ps from the mean
   register arrival and the two clock paths share only their first part.

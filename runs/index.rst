@@ -300,12 +300,12 @@ runs that decided something are listed below the table.
    * - r25
      - ``piccolo_hmac``
      - 30295aa (slice views of r23)
-     - global route; detailed route started
+     - detailed route, 894 markers after iteration 10, not ended
      - -143.6 (global route)
      - -8,856.7 (global route)
      - +7.5 FF (global route)
      - 0
-     - ``-``
+     - see the record
      - 71,731
      - ``-``
 

@@ -73,4 +73,33 @@ Detailed route
 --------------
 
 The detailed route stage started at 20:04 on 14 threads with at most 30
-iterations.
+iterations; its first iteration began at about 20:20, after pin access.
+Markers after each iteration, from the stage's log, against runs r19 and
+r18::
+
+  iteration      0      1      2     3     4     5     6     7     8     9    10
+  this run   72996  25605  24866  5851  3138  2166  1604  1324  1163  1107   894
+  run r19    48021  15480  13954  5357  3969  3522  3055  2815  2477  2133  1700
+  run r18    59391  18241  15828  3647  1718  1065   641   488   433   314   167
+
+It starts above both runs (the spread lays more wire: 2,125,361 um at
+global route) and falls below run r19 from iteration 4. The walker no
+longer holds the markers. After iteration 10 (``reports/route_drc.rpt-10.rpt``)
+36 of the 894 lie west of x 200 um (run r19 after iteration 5: 3,395 of
+3,522 west of x 100 um), and 805 lie between x 500 and 600 um, around the
+channel between slice columns 2 and 3 where the last merge stage
+(``g_merge[3]``) and the output stage's west end sit, between y 209 and
+226 um::
+
+  after iteration   markers   x 500-600 um   naming VDD or VSS   shorts   M3 / M2 / M4
+  5                 2,166     1,758          827                 1,140    998 / 641 / 368
+  10                894       805            357                 512      413 / 330 / 104
+
+The shorts there are mostly M3 and M2 wires of ``g_merge[3]`` and the
+output stage against the grid's M2 to M7 stacks under the M7 straps (for
+example VDD at x 548.39 um, inside the stack's 0.5 um wide M3 pads), so
+the router is short of vertical tracks between the stacks in that window.
+The cell density there is not high (no 5 um bin over 0.56, at most 538
+pins per bin at x 500 um), and what makes this window crowded (the merge
+stage's buses from the slice pins of columns 2 and 3, the channel's open
+end and the clock tap beside it) was not traced.

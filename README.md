@@ -100,11 +100,19 @@ a cache folder.
 
 Every open item of the sign-off command is a row in `signoff/pending`.
 
-- The top's detailed route does not converge: run r19 stopped at 1,700
-  markers, crowded in the walker, and run r21's placement, which halves the
-  walker's pin density, routes no better (5,939 markers after iteration 3
-  against run r19's 5,357) because its cells pack the spine's middle. The
-  committed placement is that of run r21's trial t2.
+- The top's detailed route has not converged yet. Run r19 stopped at 1,700
+  markers after iteration 10, crowded in the walker. On the even spread of
+  run r25 the walker is clear (36 markers west of x 200 um after iteration
+  10), and the route stood at 894 markers after iteration 10, 805 of them
+  between x 500 and 600 um where the last merge stage meets the channel
+  between slice columns 2 and 3, many of them shorts against the grid's M2
+  to M7 stacks. That route had not ended when this release was written.
+- Run r25's setup at global route is -143.6 ps in the core clock (the
+  walker's `field_8_q` registers and the output ports `m_res_tdata`),
+  where a trial of the same placement read -56.5 ps. At the lower density
+  a tenth of the output stage's cells lie more than 151 um west of the east
+  edge, and each output bit passes a mux near its skid entries. A fence for the output
+  stage made global placement diverge (run r24).
 - The sign-off command's lvs check reports 2,928 n-wells without a tap
   inside the slices' outlines in the top's GDS (run r18), while the slice's
   own lvs reports none on the same slice GDS. Traced in the merged GDS,
@@ -114,10 +122,9 @@ Every open item of the sign-off command is a row in `signoff/pending`.
   Version 1.6d of the command reports the same 2,928.
 - The config clock's tree: in run r19 the AXI4-Lite slave's port
   registers stood at the port channel's south end and the config registers
-  spread from 448 to 781 ps (setup -93.5 ps at global route). The committed
-  placement moves those cells to the spine, but in run r21's trial t2 the
-  slave's read gate drives its registers from afar and they spread from 511
-  to 805 ps (setup -123.3 ps, hold -47.6 ps at global route).
+  spread from 448 to 781 ps. With the port channel kept free of logic (run
+  r25), the config registers behind gates and the others sit at 394.9 and
+  390.3 ps, and the config clock meets setup by 125.4 ps at global route.
 - The top's ECO stage on extracted parasitics is not in the chain to
   finishing, and the slice's first three ECO stages and the top's still
   route every net again. With the other nets' wires kept, the detailed
@@ -135,7 +142,8 @@ Every open item of the sign-off command is a row in `signoff/pending`.
 - `make signoff` from an empty `build/` has not been run with the changes
   of this release; its run time is not yet known to fit in six hours. The
   slice alone took 4 h 14 min from its grid to its views in run r20, 2 h
-  35 min of it in four full detailed routes, and its sign-off 35 minutes.
+  35 min of it in four full detailed routes; its last ECO stage (run r23)
+  took 20 minutes and its sign-off 44 minutes beside the top's rebuild.
 - The sign-off results of runs r16 and r18 in `build/signoff/` were
   overwritten by a sign-off run that was started by mistake and stopped; their
   figures stand in their records and in `runs/signoff.csv`.
@@ -151,5 +159,5 @@ Every open item of the sign-off command is a row in `signoff/pending`.
   minimum for the throughput target (run r01).
 - Survivors that no port-level test can reach are listed in "Verification".
 - `make ci` runs its steps three at a time. A run of `.ci/run` in a fresh
-  clone at commit a8844dd took about 24 minutes while layout runs shared the
-  machine, over the 20 minutes aimed at.
+  clone at commit 55fa7d4 passed its 9 steps in 21 min 42 s while the top's
+  detailed route shared the machine, over the 20 minutes aimed at.
