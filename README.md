@@ -62,7 +62,7 @@ The repository builds from its own checkout with the installed tools.
 | --- | --- |
 | `make ci` | The test command: model and own-check tests, engine unit test, `signoff` design, bench, mutants and coverage at both levels, the slice flow through placement with its flow gates, early sign-off at both levels, and the floorplan check, three steps at a time |
 | `make slice-place`, `make top-place` | Synthesis, floorplan, scan swap, power grid and placement of one level, saving a database after each stage under `build/` |
-| `make slice-finish`, `make top-finish` | The rest of each level: clock tree, global route, detailed route, the slice's hold and port ECO on extracted parasitics, fill, GDS, layout picture and the slice's routed views |
+| `make slice-finish`, `make top-finish` | The rest of each level: clock tree, global route, detailed route, the slice's ECO stages on extracted parasitics (the last one routes only the nets it changes), fill, GDS, layout picture and the slice's routed views |
 | `make signoff` | Every level from its sources to GDS, `signoff run` in full at both levels (the slice's beside the top's flow), the own checks and the floorplan checks (those that read no sign-off result beside the top's sign-off), then the hand-off views; it fails on anything short of SIGNOFF PASS. It takes hours and is not part of CI |
 | `make bench`, `make coverage` | `signoff run --only lock,design,bench` or `--only coverage` at both levels |
 | `make own-checks` | The project's own checks: scan shift (Verilator), four-state reset simulation, SLVT share, clock-tree slew, flat timing, IR sum, n-well taps in each GDS, and the `scan_in` cone behind the false path in `func` |
