@@ -366,7 +366,7 @@ Known limits of this release
   file.
 - The top has no finished layout after run r18. Run r19's detailed route
   was stopped with 1,700 markers after iteration 10, and run r25's stood
-  at 894 after iteration 10 when this release was written, so the top's
+  at 325 after iteration 14 when this release was written, so the top's
   port skew, slack on extracted parasitics and IR drop have not been
   measured since run r18.
 - The stream inputs need hold buffers at the west edge (1,391 in run r19 at

@@ -300,7 +300,7 @@ runs that decided something are listed below the table.
    * - r25
      - ``piccolo_hmac``
      - 30295aa (slice views of r23)
-     - detailed route, 894 markers after iteration 10, not ended
+     - detailed route, 325 markers after iteration 14, not ended
      - -143.6 (global route)
      - -8,856.7 (global route)
      - +7.5 FF (global route)

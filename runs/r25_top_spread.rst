@@ -82,6 +82,14 @@ r18::
   run r19    48021  15480  13954  5357  3969  3522  3055  2815  2477  2133  1700
   run r18    59391  18241  15828  3647  1718  1065   641   488   433   314   167
 
+  iteration     11    12    13    14
+  this run     612   479   356   325
+
+Run r18 was capped at iteration 10; this run may go on to 30. Iteration 14
+ended at about 22:55, and the stage was still running when this record was
+written, so the routed database, the antenna repair, the finish stage and
+the sign-off run are not part of it.
+
 It starts above both runs (the spread lays more wire: 2,125,361 um at
 global route) and falls below run r19 from iteration 4. The walker no
 longer holds the markers. After iteration 10 (``reports/route_drc.rpt-10.rpt``)

@@ -106,7 +106,8 @@ Every open item of the sign-off command is a row in `signoff/pending`.
   10), and the route stood at 894 markers after iteration 10, 805 of them
   between x 500 and 600 um where the last merge stage meets the channel
   between slice columns 2 and 3, many of them shorts against the grid's M2
-  to M7 stacks. That route had not ended when this release was written.
+  to M7 stacks. It came to 325 markers after iteration 14 and had not
+  ended when this release was written.
 - Run r25's setup at global route is -143.6 ps in the core clock (the
   walker's `field_8_q` registers and the output ports `m_res_tdata`),
   where a trial of the same placement read -56.5 ps. At the lower density
