@@ -282,6 +282,87 @@ clock_tree_synthesis -clk_nets [join $tree_roots " "] -buf_list $clock_buffers -
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 report_cts -out_file $reports/cts_tree.rpt
+
+# long tree nets
+# The tree builder ends its H-tree at 15 sinks a region, so one of its buffers can drive loads that lie
+# far apart along the spine. In run r26 such a net under the output stage's beat gate spanned 151.7 um,
+# the global router took it over the slices south of the spine (425 um of wire), and the registers at
+# its west end were clocked 140 ps after the mean. A tree net with four loads or more that spans more
+# than the limit gets a clone of its driver, on the same input net, for the loads of its far half, so
+# that every register keeps its buffer count from the root.
+set tree_span_limit 60.0
+
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
+}
+
+# the loads in two groups by distance to two centres, started at the westmost and eastmost load
+proc two_groups {loads} {
+  set points [lsort -integer -index 1 [lmap iterm $loads {concat [list $iterm] [lrange [$iterm getAvgXY] 1 2]}]]
+  set centres [list [lrange [lindex $points 0] 1 2] [lrange [lindex $points end] 1 2]]
+  for {set round 0} {$round < 20} {incr round} {
+    set groups {{} {}}
+    foreach point $points {
+      lassign $point iterm x y
+      set distances [lmap centre $centres {expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}}]
+      set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+      lset groups $side [concat [lindex $groups $side] [list $point]]
+    }
+    set centres [lmap group $groups {
+      list [expr {[tcl::mathop::+ 0 {*}[lmap point $group {lindex $point 1}]] / max(1, [llength $group])}] \
+        [expr {[tcl::mathop::+ 0 {*}[lmap point $group {lindex $point 2}]] / max(1, [llength $group])}]
+    }]
+  }
+  list $groups $centres
+}
+
+set split_count 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 4 || [net_span $net] <= $tree_span_limit} {
+    continue
+  }
+  lassign [two_groups $loads] groups centres
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}}]
+  set far [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]
+  set driver_inst [$driver getInst]
+  lassign [lindex $centres $far] x y
+  set clone [odb::dbInst_create $block [$driver_inst getMaster] tree_split_$split_count]
+  lassign [row_site [expr {int($x)}] [expr {int($y)}]] site_x site_y orient
+  $clone setOrient $orient
+  $clone setLocation $site_x $site_y
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[$driver_inst findITerm A] getNet]
+  set clone_net [odb::dbNet_create $block tree_split_${split_count}_clock]
+  $clone_net setSigType CLOCK
+  [$clone findITerm Y] connect $clone_net
+  foreach point [lindex $groups $far] {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  incr split_count
+}
+puts "long tree nets: $split_count split at $tree_span_limit um"
 set_propagated_clock [all_clocks]
 
 # The balance below is measured on legal places: the tree builder leaves buffers in the blocked channels,
@@ -537,6 +618,7 @@ estimate_parasitics -placement
 write_timing_summary $reports/cts.rpt
 set report [open $reports/cts.rpt a]
 puts $report [format "trunk: %d repeaters; slice clock insertion %.1f ps (%s)" $trunk_repeaters $insertion_delay $insertion_mode]
+puts $report [format "tree nets split for spans over %.0f um: %d" $tree_span_limit $split_count]
 foreach name [list trunk_root trunk_channel_3 config_trunk_channel_3 trunk_spine_1 {*}[lmap column {0 1 2 3} {expr {"column_root_$column"}}]] {
   puts $report [format "%s/A: %.1f ps at SS" $name [clock_arrival [[$block findInst $name] findITerm A]]]
 }

@@ -48,8 +48,11 @@ foreach shift {-6.0 2.0} {
 # stack on every rail: those stacks' M4 and M6 pads, one on each rail under every M7 strap, left the
 # spine's tracks near each rail to short wires only, which closed about a third of its M4 tracks and half
 # of its M6 tracks to long wires (run r26). An M3 strap stands under each M7 strap and takes every rail
-# it crosses; the M4 straps below link M3 to M7.
-set m3_strap_width 0.090
+# it crosses; the M4 straps below link M3 to M7. The M3 strap is 522 nm wide, seven M3 tracks: at 90 nm
+# each rail reached it through a V2 array of two cuts, and OpenROAD's drop estimate on run r27's placement
+# (SS, activity 0.2) read a worst VDD drop of 22.6 mV against 16.7 mV at 522 nm and 16.5 mV for the stacks
+# of run r26, whose V2 arrays had seven cuts.
+set m3_strap_width 0.522
 add_pdn_stripe -grid top -layer M3 -width $m3_strap_width -spacing [expr {$spine_strap_pitch / 2 - $m3_strap_width}] \
   -pitch $spine_strap_pitch -offset [expr {2.0 + $spine_strap_width / 2 - $m3_strap_width / 2}]
 add_pdn_connect -grid top -layers {M1 M2}
