@@ -104,10 +104,7 @@ top-route: top-grt
 	  flow/piccolo_hmac/back_end.tcl flow/piccolo_hmac/route.tcl --out $(TOP_BUILD)/5_route.odb \
 	  -- $(TOP_BACKEND) -log $(TOP_BUILD)/logs/route.log flow/piccolo_hmac/route.tcl
 
-# The technology file's LEF paths count from the DEF's folder, so it is written for $(TOP_BUILD). The
-# slice's SRAM cells have no layout in the platform, so the merge lets them stay empty as the slice's does.
-# hold, slew and setup on extracted parasitics, with only the changed nets routed again; not yet in the
-# chain to finish (see top-finish)
+# hold, slew and setup on extracted parasitics, with only the changed nets routed again
 top-extract: top-route
 	$(STAGE) $(TOP_BUILD)/stamps/extract --in $(TOP_BUILD)/5_route.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/extract.tcl \
 	  --out $(TOP_BUILD)/objects/5_route.spef \
@@ -120,11 +117,10 @@ top-eco: top-extract
 	  --out $(TOP_BUILD)/5_eco.odb \
 	  -- env SLICE_LEF=$(SLICE_LEF) $(TOP_BACKEND) -log $(TOP_BUILD)/logs/eco.log flow/piccolo_hmac/eco.tcl
 
-# Finishing reads the routed database. The eco stage routes every net a second time, and the top's
-# detailed route alone ran more than two hours on 8 threads (run r17), so hold and setup are repaired
-# at global route instead, and the eco stage runs only by name.
-top-finish: top-route
-	$(STAGE) $(TOP_BUILD)/stamps/finish --in $(TOP_BUILD)/5_route.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/finish.tcl \
+# The technology file's LEF paths count from the DEF's folder, so it is written for $(TOP_BUILD). The
+# slice's SRAM cells have no layout in the platform, so the merge lets them stay empty as the slice's does.
+top-finish: top-eco
+	$(STAGE) $(TOP_BUILD)/stamps/finish --in $(TOP_BUILD)/5_eco.odb $(TOP_BACKEND_INPUTS) flow/piccolo_hmac/finish.tcl \
 	  --out $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def \
 	  -- $(TOP_BACKEND) -log $(TOP_BUILD)/logs/finish.log flow/piccolo_hmac/finish.tcl
 	mkdir -p $(TOP_BUILD)/objects

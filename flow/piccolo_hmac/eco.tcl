@@ -94,13 +94,35 @@ global_route -congestion_report_file $reports/eco_congestion.rpt -congestion_ite
 drop_routing_abstract $slices
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# detailed route of the changed nets
-# Each scratch run stops after eight iterations, as in the slice, and the held nets that its markers
-# name are routed in the next run.
-set lef_files [list $tech_lef {*}$cell_lefs $::env(SLICE_LEF)]
-lassign [eco_route_changed_nets $block $changed_nets $build/eco_route $lef_files [list $signal_layers $clock_layers] \
-  $reports/eco_drc.rpt -droute_end_iter 8] route_notes route_attempts rerouted
-lappend report_lines {*}$route_notes "detailed route: [llength $rerouted] nets"
+# detailed route
+# Every signal net is routed again along the new guides, on the route stage's threads and iteration cap.
+# Routing only the changed nets (ECO_ROUTE=changed) runs scratch sessions, which stop after eight
+# iterations as in the slice, with the held nets that their markers name routed in the next run. At
+# the top that was slower than a whole route: on run r27 the first scratch iteration of 7,576 changed
+# nets took 38 minutes and left 26,678 markers, and the second had not ended 35 minutes later.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
+if {$eco_route eq "all"} {
+  set opened [eco_destroy_wires $block [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : [$net getName]}}]]
+  set_thread_count 11
+  lassign [eco_detailed_route $block $reports/eco_drc.rpt -droute_end_iter 17] route_notes route_attempts
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 3 -verbose 1
+    incr antenna_rounds
+  }
+  lappend route_notes "antenna rounds: $antenna_rounds"
+  set_thread_count 4
+  set rerouted [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : [$net getName]}}]
+  lappend report_lines {*}$route_notes "detailed route of every signal net: $opened opened"
+} elseif {$eco_route eq "changed"} {
+  set lef_files [list $tech_lef {*}$cell_lefs $::env(SLICE_LEF)]
+  lassign [eco_route_changed_nets $block $changed_nets $build/eco_route $lef_files [list $signal_layers $clock_layers] \
+    $reports/eco_drc.rpt -droute_end_iter 8] route_notes route_attempts rerouted
+  lappend report_lines {*}$route_notes "detailed route: [llength $rerouted] nets"
+} else {
+  error "ECO_ROUTE is $eco_route, neither changed nor all"
+}
 set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
 if {![design_is_routed]} {
   error "piccolo_hmac has unrouted nets after the eco"
@@ -111,7 +133,7 @@ write_db $build/5_eco.odb
 set drc_file [open $reports/eco_drc.rpt]
 set markers [regexp -all {violation type} [read $drc_file]]
 close $drc_file
-lappend report_lines "$markers markers in the last scratch route, $antenna_nets antenna violations, $route_attempts scratch route runs"
+lappend report_lines "$markers markers in the last detailed route, $antenna_nets antenna violations, $route_attempts route runs"
 lappend report_lines "instances [llength [$block getInsts]], eco stage [expr {[clock seconds] - $start}] s after reading"
 set report [open $reports/eco.rpt w]
 puts $report [join $report_lines "\n"]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] back_end.tcl]
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set_thread_count 4
 
 set block [ord::get_db_block]
