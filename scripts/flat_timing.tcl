@@ -39,39 +39,111 @@ if {![llength $copies]} {
   exit 1
 }
 
-read_spef $::env(FLAT_TOP_SPEF_$corner)
-foreach copy $copies {
-  read_spef -path [get_full_name $copy] $::env(FLAT_BLOCK_SPEF_$corner)
+# parasitics of both levels
+# The reader only warns on a name that matches nothing and then drops that net or node, so any warning
+# fails the check.
+set spef_log $report_dir/${mode}_spef_$corner.log
+sta::redirect_string_begin
+set spef_error [catch {
+  read_spef $::env(FLAT_TOP_SPEF_$corner)
+  foreach copy $copies {
+    read_spef -path [get_full_name $copy] $::env(FLAT_BLOCK_SPEF_$corner)
+  }
+} spef_message]
+set spef_text [sta::redirect_string_end]
+set log [open $spef_log w]
+puts -nonewline $log $spef_text
+close $log
+if {$spef_error} {
+  puts "FAIL $top $mode $corner parasitics: $spef_message ($spef_log)"
+  exit 1
 }
+set spef_warnings [regexp -all -line {^Warning} $spef_text]
 
 # every driver annotated
-# A net that no parasitics file names is timed with no wire, so any unannotated driver fails the check.
 set annotation_file $report_dir/${mode}_annotation_$corner.rpt
 report_parasitic_annotation -report_unannotated > $annotation_file
 set annotation [open $annotation_file]
-set unannotated {}
-set counted 0
+set section ""
+set unparsed {}
 foreach line [split [read $annotation] "\n"] {
-  if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
-    set counted 1
-    set total_unannotated $count
-  } elseif {[regexp {Found (\d+) partially unannotated drivers} $line -> count]} {
-    set partial $count
-  } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [llength $unannotated] < 5} {
-    lappend unannotated $pin
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> unannotated_count]} {
+    set section unannotated
+    set unannotated {}
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial_count]} {
+    set section partial
+    set partial {}
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend $section $name
+  } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+    continue
+  } elseif {[string trim $line] ne ""} {
+    lappend unparsed $line
   }
 }
 close $annotation
-if {!$counted || ![info exists partial]} {
-  puts "FAIL $mode $corner: no annotation summary in $annotation_file"
+if {![info exists unannotated] || ![info exists partial] || [llength $unparsed]
+    || [llength $unannotated] != $unannotated_count || [llength $partial] != $partial_count} {
+  puts "FAIL $top $mode $corner: the annotation report $annotation_file does not parse"
   exit 1
 }
+
+# drivers without a load
+# A net that drives nothing is never routed, so no extraction can name it, and its driver sees no load
+# with or without parasitics. Such dead drivers are listed and do not fail the check; a loaded driver
+# without parasitics does.
+set copy_names [lmap copy $copies {get_full_name $copy}]
+set loaded {}
+set dead {}
+set dead_groups {}
+foreach name $unannotated {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    puts "FAIL $top $mode $corner: unannotated driver $name is not a pin of the linked design"
+    exit 1
+  }
+  set iterator [[get_nets -of_objects $pin] connected_pin_iterator]
+  set loads 0
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      incr loads
+    }
+  }
+  $iterator finish
+  if {$loads} {
+    lappend loaded $name
+    continue
+  }
+  lappend dead $name
+  set group [lindex [split $name /] 0]
+  dict incr dead_groups [expr {$group in $copy_names ? $group : $top}]
+}
+set dead_file $report_dir/${mode}_dead_drivers_$corner.rpt
+set listing [open $dead_file w]
+puts $listing [join $dead "\n"]
+close $listing
+
 set failures 0
-if {$total_unannotated || $partial} {
-  puts "FAIL $top $mode $corner annotation: $total_unannotated drivers unannotated, $partial partially, first [join $unannotated {, }] ($annotation_file)"
+if {$spef_warnings} {
+  puts "FAIL $top $mode $corner parasitics: $spef_warnings warnings from the SPEF reader ($spef_log)"
   incr failures
-} else {
-  puts "pass $top $mode $corner annotation: every driver annotated ($annotation_file)"
+}
+if {[llength $loaded] || $partial_count} {
+  puts "FAIL $top $mode $corner annotation: [llength $loaded] loaded drivers unannotated, $partial_count partially,\
+    first [join [lrange [concat $loaded $partial] 0 4] {, }] ($annotation_file)"
+  incr failures
+}
+if {[llength $dead]} {
+  set counts [lmap {group count} $dead_groups {format "%d in %s" $count $group}]
+  puts "note $top $mode $corner dead drivers: [llength $dead] drive no load and have no wire, [join $counts {, }],\
+    first [join [lrange $dead 0 4] {, }] ($dead_file)"
+}
+if {!$failures} {
+  puts "pass $top $mode $corner annotation: every loaded driver annotated ($annotation_file)"
 }
 
 # port budgets count from the built tree's mean clock arrival

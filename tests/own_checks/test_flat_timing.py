@@ -106,8 +106,66 @@ def test_unannotated_net_fails(tmp_path):
     block_spef = SPEF_HEADER + "".join(d_net(*net) for net in BLOCK_NETS if net[0] != "n1")
     result = run_check(inputs(tmp_path, 1000, block_spef=block_spef))
     assert result.returncode == 1
-    assert "FAIL tiny_top func SS annotation: 2 drivers unannotated" in result.stdout
+    assert "FAIL tiny_top func SS annotation: 2 loaded drivers unannotated, 0 partially" in result.stdout
     assert "u_first/QN" in result.stdout
+    assert "dead drivers" not in result.stdout
+
+
+def test_port_without_parasitics_fails(tmp_path):
+    environment = inputs(tmp_path, 1000)
+    top_spef = SPEF_HEADER + "".join(d_net(*net) for net in TOP_NETS if net[0] != "d")
+    (tmp_path / "top.spef").write_text(top_spef)
+    result = run_check(environment)
+    assert result.returncode == 1
+    assert "FAIL tiny_top func SS annotation: 0 loaded drivers unannotated, 1 partially, first d " in result.stdout
+
+
+def test_partially_annotated_net_fails(tmp_path):
+    open_net = "*D_NET n2 0.5\n*CONN\n*I u_invert:Y O\n*CAP\n1 u_invert:Y 0.5\n*END\n\n"
+    block_spef = SPEF_HEADER + "".join(d_net(*net) if net[0] != "n2" else open_net for net in BLOCK_NETS)
+    result = run_check(inputs(tmp_path, 1000, block_spef=block_spef))
+    assert result.returncode == 1
+    assert "FAIL tiny_top func SS annotation: 0 loaded drivers unannotated, 2 partially" in result.stdout
+    assert "u_slice_0/u_invert/Y" in result.stdout
+
+
+def test_dead_driver_is_listed_and_passes(tmp_path):
+    environment = inputs(tmp_path, 1000)
+    block = BLOCK.replace("  wire n2;\n", "  wire n2;\n  wire spare;\n")
+    block = block.replace("endmodule", "  INVx1_ASAP7_75t_R u_spare (.A(n1), .Y(spare));\nendmodule")
+    (tmp_path / "block.v").write_text(block)
+    nets = [net if net[0] != "n1" else ("n1", "*I u_first:QN O", ["*I u_invert:A I", "*I u_spare:A I"]) for net in BLOCK_NETS]
+    (tmp_path / "block.spef").write_text(SPEF_HEADER + "".join(d_net(*net) for net in nets))
+    result = run_check(environment)
+    assert result.returncode == 0
+    assert "note tiny_top func SS dead drivers: 2 drive no load and have no wire, 1 in u_slice_0, 1 in u_slice_1" in result.stdout
+    assert "pass tiny_top func SS annotation: every loaded driver annotated" in result.stdout
+    listing = (tmp_path / "reports" / "func_dead_drivers_SS.rpt").read_text().split()
+    assert listing == ["u_slice_0/u_spare/Y", "u_slice_1/u_spare/Y"]
+    assert "pass tiny_top func setup SS" in result.stdout
+
+
+def test_unmatched_spef_name_fails(tmp_path):
+    nets = [net if net[0] != "n2" else ("n2", "*I u_invert:Y O", ["*I u_second:D I", "*I u_ghost:A I"]) for net in BLOCK_NETS]
+    block_spef = SPEF_HEADER + "".join(d_net(*net) for net in nets)
+    result = run_check(inputs(tmp_path, 1000, block_spef=block_spef))
+    assert result.returncode == 1
+    assert "FAIL tiny_top func SS parasitics: 4 warnings from the SPEF reader" in result.stdout
+    assert "u_ghost" in (tmp_path / "reports" / "func_spef_SS.log").read_text()
+
+
+def test_unparsed_annotation_report_fails(tmp_path):
+    environment = inputs(tmp_path, 1000)
+    wrapper = tmp_path / "wrapper.tcl"
+    wrapper.write_text("proc report_parasitic_annotation {args} {\n"
+                       "  set report [open [lindex $args end] w]\n"
+                       "  puts $report \"Found 0 unannotated drivers.\\nunexpected line\\nFound 0 partially unannotated drivers.\"\n"
+                       "  close $report\n"
+                       "}\n"
+                       f"source {CHECK}\n")
+    result = subprocess.run(["sta", "-no_splash", "-exit", str(wrapper)], env=environment, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL tiny_top func SS: the annotation report" in result.stdout
 
 
 def test_unknown_corner_fails(tmp_path):
