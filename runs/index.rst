@@ -341,6 +341,28 @@ runs that decided something are listed below the table.
      - clean
      - 84,037
      - 54.94%
+   * - r27
+     - ``piccolo_hmac``
+     - d49f49d (slice views of r23)
+     - finishing, not through an ECO
+     - -292.4 (extracted)
+     - -85,492.4 (extracted)
+     - -6.2 FF (extracted)
+     - 0
+     - 1 router marker; sign-off drc clean on 675 of 3,375 windows
+     - 77,866
+     - ``-``
+   * - r28, routed
+     - ``piccolo_hmac``
+     - 0001df6 (slice views of r23)
+     - detailed route, 2 markers after iteration 17
+     - -238.2 (extracted)
+     - -64,011.9 (extracted)
+     - -19.0 FF (extracted)
+     - 0
+     - 2 router markers
+     - 78,394
+     - ``-``
 
 Records
 -------
@@ -369,3 +391,4 @@ Records
 - r25: top rebuilt on the even spread and the slice of run r23
 - r26: the top of run r25 routed, the spine's horizontal tracks, a grid trial, and the slice's release run
 - r27: top on the grid with M3 and M4 straps, routed in 1 h 18 min to one marker
+- r28: top with 522 nm M3 straps and wide clock tree nets split, its ECO stage in the chain, and run r27's drc

@@ -1,0 +1,122 @@
+r28: top with 522 nm M3 straps, wide tree nets split, and the ECO in the chain
+===============================================================================
+
+The top was rebuilt from its grid stage with ``make top-grt``, ``make
+top-route`` and ``make top-finish`` on the slice views of run r23. Commit
+0001df6 widens the grid's M3 straps under the M7 straps from 90 nm to
+522 nm (run r27's drop estimate: 22.6 mV at 90 nm, 16.7 mV at 522 nm) and
+splits every clock tree net with four loads or more that spans more than
+60 um after the tree builder, a clone of the driver taking the far half
+of the loads. Commit d2e1107 puts the ECO stage between routing and
+finishing, routing every signal net again. Synthesis, floorplan and
+placement scripts were unchanged. Every stage ran on 4 threads but the
+detailed routes (11), beside run r27's drc on 4 jobs and other sessions,
+so the machine carried 16 to 20 threads while the route ran.
+
+Clock tree and global route
+---------------------------
+
+The tree stage split 135 nets (``reports/cts.rpt``). Column means after
+the tree stage, at SS on placement estimates::
+
+  column                         0      1      2      3
+  run r27  mean / latest (ps)   653.6  651.1  652.5  653.4
+                                715.8  694.6  695.9  673.2
+  run r28  mean / latest (ps)   667.0  666.0  675.4  676.4
+                                709.6  709.2  771.9  696.8
+
+The split costs 13 to 23 ps of insertion, and it made column 2 worse: the
+latest registers, at 770 to 772 ps and 96 ps after the column's mean,
+are ``g_broadcast[2]``'s ``in_data``, whose beat gate (an ICGx1) sits
+behind the clone ``tree_split_130`` and drives its subtree at 209 ps slew
+(a scratch timing session on ``4_cts.odb``; 516 registers of the top lie
+past 720 ps).
+The split's clones are still placed before the gate balance, which only
+delays early branches, so it cannot take that back.
+
+Global route (``reports/grt.rpt``), no overflow on any layer::
+
+                       setup WNS   setup TNS   hold WNS (FF)   slew pins
+  run r27              -202.4 ps   -44.77 ns   -22.3 ps        345
+  run r28              -164.7 ps    -4.29 ns   -22.8 ps        274
+
+The worst setup endpoints are now the slice inputs ``in_job[141]`` of
+``u_slice_3`` and ``u_slice_7`` from ``g_broadcast[3]``, and
+``g_merge[2]``'s ``down_keep``.
+
+Detailed route
+--------------
+
+The route (``logs/route.log``) ran 1 h 54 min on 11 threads of a shared
+machine (run r27: 1 h 18 min) and ended at iteration 17 with two markers.
+Markers after each iteration::
+
+  iteration   0      1      2      3     4     5    6    7    8   9  10 .. 17
+  run r28     59961  17961  16070  2473  1137  651  351  153  92  57  9  .. 2
+  run r27     52629  12553  11139  872   275   107  68   26   21  21  20 .. 1
+
+The two markers are an M2 short at a register file flop
+(``g_counter[8].high[14]``, 364.53, 201.02 um) and, as in run r27, an M5
+spacing to the north edge of ``u_slice_3`` (621.60, 251.73 um). No
+antenna violation. The wider M3 straps close seven M3 tracks under each
+M7 strap, and the route needed more iterations than run r27's to clear
+the crowding that follows.
+
+Extracted parasitics before the ECO (``reports/5_route_extracted.rpt``,
+the extract stage): setup -238.2 ps at SS (TNS -64.0 ns; run r27 -292.4
+ps and -85.5 ns), worst at ``g_merge[2]``'s ``down_keep``; hold -19.0 ps
+at FF; 2,399 slew pins.
+
+Sign-off of the routed layout before the ECO
+--------------------------------------------
+
+While the ECO ran, the finish stage was run on a copy of the routed
+database in a scratch folder, and ``signoff run --only power,ir,timing``
+judged it (exit 1):
+
+========================  =========================================  ===================
+check                     run r28, routed, before the ECO            run r26
+========================  =========================================  ===================
+ir                        pass: VDD 1.166%, VSS 1.156% (limit 1.8)    VDD 1.167%, VSS 1.157%
+power                     198.6 mW, peak workload, TT                 198 mW
+slack, setup SS           -238.2 ps, 1,144 endpoints                  -322.5 ps, 613
+slack, output setup SS    -82.3 ps at ``m_res_tdata[230]``            -121.0 ps
+slack, hold FF            -19.0 ps (func), -15.1 ps (shift)           -4.0 ps, -13.4 ps
+clocks, ``clk`` port skew 109.0 ps at SS (limit 42)                   138.7 ps
+clocks, clock slew TT     69.2 ps, 2 pins (limit 60)                  202.5 ps, 89 pins
+electrical, slew SS       2,358 pins, worst 0.889 ns                  2,048 pins
+constrained               pass (only the pending row failed)          fail at ``scan_in[8]``
+sdc, exceptions           pass                                        pass
+========================  =========================================  ===================
+
+The IR drop passes at the top with the wider M3 straps, its worst at a
+slice as before, so the new grid costs nothing against the stacks. The
+clock slew fell from 89 pins to 2 with the split. The port skew is now
+set by ``u_output_stage``'s ``g_entry[1]`` registers at 821.8 ps against
+the ports' mean of 712.9 ps. Since chain 8 starts on a core clock flop,
+``scan_in[8]`` has a bound, and the constrained row is removed.
+
+Run r27's drc
+-------------
+
+``signoff run --only drc`` on run r27's GDS (12,477 s on 4 jobs): no
+marker in the 675 windows drawn, with 519,734 markers in the 19 rules
+that stock blocks break too and that sign-off does not judge. So the M3
+and M4 straps and their 78 nm cut pitch from M4 up are clean there, and
+the M4.W.3 markers of run r18 (the slice's tag RAM pads, rebuilt in run
+r20) are gone. The drc row is removed; run r28's wider M3 straps have
+not been through drc.
+
+The changed-net route at the top, run r27
+-----------------------------------------
+
+The ECO stage as it stood (repairs, then a scratch route of only the
+changed nets) was run on run r27's routed database. Its repairs took
+setup from -292.4 ps to -95.3 ps at SS on estimates for the changed nets
+(1,680 buffers for slew, 992 cells resized for setup, about 100 hold
+buffers), but the first scratch iteration of its 7,576 changed nets took
+38 minutes and left 26,678 markers, mostly M2 to M4 shorts against held
+wires, and the second had not ended 35 minutes later, so it was stopped.
+The whole route of run r27 took 1 h 18 min. The ECO stage therefore
+routes every signal net again by default (commit d2e1107), and the issue
+of the changed-net route at the top stays open.

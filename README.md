@@ -34,33 +34,31 @@ layout (run r18) failed sign-off on its clock distribution, grid vias,
 output port, scan wiring and synthesis naming. Each of those has a fix in
 this repository, and the top was rebuilt with them on an even spread of
 the spine and the slice of run r23 (runs r19, r24 and r25). Its detailed
-route (run r26, capped at iteration 17) fell to 232 markers after
-iteration 16 and ended with 669 after iteration 17, nearly all of them in
-the spine between x 500 and 600 um. The cause is traced there: the grid's
-via stacks from the M2 rails to the M7 straps stand on every rail and
-close about a third of M4's and half of M6's tracks in the spine to long
-wires, which the global router does not count, so the horizontal buses of
-the last merge stages do not fit where they are densest. The grid stage now rises
-to M7 through M3 and M4 straps instead, and on it the top's detailed route
-converged in 1 h 18 min to one marker (run r27), which confirms that cause.
-An IR estimate on the same placement reads that grid's worst drop about a
-third above the old grid's, because its 90 nm M3 straps take each rail
-through two cuts instead of seven; a 522 nm strap brings it back, and is
-not yet in the flow. Run r27 has extracted setup -292.4 ps at SS and has
-not been through an ECO or sign-off. Sign-off checks run with `--only` on run
-r26's layout: the IR drop now passes at the top (1.17%) and summed over
-both levels (2.06%), and the config and shift-mode clocks pass their
-skew limits, while the walker's setup (-322.5 ps at SS), the core clock's
-port skew at the output stage (138.7 ps), clock and data slew, and one
-scan input's crossing bound fail; no full sign-off run of the top has been
-made since run r18.
+route on the old grid (run r26) ended with 669 markers, and the cause was
+traced to the grid's via stacks on every rail, which closed the spine's M4
+and M6 tracks to long wires. The grid stage now rises to M7 through M3
+straps of 522 nm under the M7 straps and M4 straps every 2.16 um. On it
+the top routes to one or two markers (runs r27 and r28), run r27's layout
+has no drc marker in the 675 windows that sign-off draws, and the top's IR
+drop passes (run r28: VDD 1.166% against the top's 1.8%). Clock tree nets
+wider than 60 um are split after the tree builder, which took the clock
+slew from 89 pins over the limit to 2 (run r28). The top's ECO stage on
+extracted parasitics now stands between routing and finishing and routes
+every signal net again, because routing only the changed nets was slower
+than a whole route at the top (run r27). Run r28's routed layout, judged
+before its ECO by sign-off's timing and IR checks, reads setup -238.2 ps
+at SS, output setup -82.3 ps, hold -19.0 ps at FF, `clk` port skew 109.0
+ps (limit 42) and 2,358 slew pins. Its ECO repairs reach -16.1 ps on
+estimates for the changed nets; the layout after the ECO has not yet been
+judged.
+No full sign-off run of the top has been made since run r18.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | setup +13.2 ps at SS, hold +11.4 ps at FF, clock pin slew 52.0 ps at TT, port skew 38.2 ps | `signoff`, run r23 |
-| Core clock, top | as above | sign-off on extracted parasitics (run r26, `--only`): setup -322.5 ps at SS (the walker's `field_8_q`, 613 endpoints), output setup -121.0 ps at SS at `m_res_tdata`, hold -4.0 ps at FF (3 endpoints) and -13.4 ps at FF in shift mode (run r18: -706.4 ps) | `signoff --only` timing checks, run r26 |
+| Core clock, top | as above | run r28 routed, before its ECO (`--only`): setup -238.2 ps at SS (1,144 endpoints, `g_merge[2]`'s `down_keep`), output setup -82.3 ps at SS at `m_res_tdata`, hold -19.0 ps at FF (func) and -15.1 ps (shift), `clk` port skew 109.0 ps (limit 42), clock slew 69.2 ps at TT on 2 pins (limit 60) | `signoff --only power,ir,timing`, run r28 |
 | Throughput, sustained four-SID headers | at most 13.0 cycles per header | 12.37 cycles (`FIGURE packet_interval_cycles`) | bench `+test=sustained` at commit 868efad |
 | Slice utilization | 54% on the final layout, within one point | 54.94% | run r23 |
 | Channels between slices | at most 12 um | 11.232 um | run r17, floorplan check |
@@ -69,9 +67,9 @@ made since run r18.
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 18, slice 30 and 19 | `signoff --only mutants` at commit b5e4086; the top's passes again at commit 6c47610 (run r17) and in run r18's full run |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 100% | `signoff --only coverage` |
 | Static IR drop, slice share | 0.6% per rail | 0.48% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r23 |
-| Static IR drop, both levels | 3% per rail at 1.25 times peak power | VDD 2.059%, VSS 2.039% (top alone 1.167% and 1.157% against its 1.8%, slice 0.48%); estimates, SRAM power from Liberty | `signoff --only power,ir`, run r26; `scripts/ir_sum.py` |
-| DRC, LVS | clean | slice clean (r23); top: 77,970 V6 spacing markers in the grid's M2-M7 via stacks and 384 M4 width markers on the slice tag RAM's via pads (675 of 3,375 windows), 23 shorts from 167 detailed-route markers, 2,928 n-wells reported without a tap (a tool row: the own check finds every n-well tapped) | `signoff`, runs r18 and r23; `make well-taps` |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (r23), and with the release bars (r26); top SIGNOFF FAIL (r18): equiv, rtl, routing, ir, drc, lvs, slack, clocks and electrical fail, the other checks pass but for pending rows from before routing | `signoff`, runs r18, r23 and r26 |
+| Static IR drop, both levels | 3% per rail at 1.25 times peak power | top alone VDD 1.166%, VSS 1.156% against its 1.8% (run r28, grid with 522 nm M3 straps); the own sum over both levels on run r26's layout (top VDD 1.167%): VDD 2.059%, VSS 2.039%; estimates, SRAM power from Liberty | `signoff --only power,ir`, runs r26 and r28; `scripts/ir_sum.py` on run r26 |
+| DRC, LVS | clean | slice clean (r23); top: drc clean on 675 of 3,375 windows on the grid with M3 and M4 straps (run r27; run r28's wider M3 straps not yet drawn), 57 shorts in run r26's lvs from its 669 route markers (runs r27 and r28 not judged), 2,928 n-wells reported without a tap (a tool row: the own check finds every n-well tapped) | `signoff --only drc`, run r27; `--only lvs`, run r26; `make well-taps` |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (r23), and with the release bars (r26); top: last full run SIGNOFF FAIL (r18); run r28's routed layout before its ECO, with `--only power,ir,timing`: power, ir, corners, parasitics, sdc, exceptions and constrained pass, slack, clocks and electrical stay open; run r27's drc passes | `signoff`, runs r18, r23, r26, r27 and r28 |
 
 ## Building
 
@@ -119,47 +117,35 @@ a cache folder.
 
 Every open item of the sign-off command is a row in `signoff/pending`.
 
-- The top's detailed route has not converged. Run r19 stopped at 1,700
-  markers after iteration 10, crowded in the walker. On the even spread of
-  run r25 the walker is clear, and the route of the same global route
-  (run r26, capped at iteration 17) fell to 232 markers after iteration 16
-  and ended with 669 after iteration 17, 604 of them between x 500 and
-  600 um, where the merge stages' and output stage's horizontal buses are
-  densest. There the grid's M2 to M7 stacks, on every rail under every M7
-  strap, leave M4 and M6 tracks near each rail to short wires only (run
-  r18's routed layout: about 11 and 5 times fewer long segments on those
-  tracks), which the global router's capacity does not show (M6 derated
-  by 0%). A grid with M3 straps under the M7 straps and M4 straps every
-  2.16 um, so that stacks stand only where an M4 strap crosses an M7
-  strap, passes the grid check and routes globally without overflow
-  (trial p1 of run r26: setup -103.6 ps at global route against -143.6
-  ps); its drc, ir and detailed route have not been run.
-- Timing on extracted parasitics (run r26, sign-off's timing checks with
-  `--only`): setup -322.5 ps at SS from the walker's `srh_pending` into
-  its `field_8_q` registers, through the window's select nets (fanout 57,
-  0.815 ns of slew at their loads; the same path read -143.6 ps at global
-  route and +57.6 ps on placement estimates), output setup -121.0 ps at
-  `m_res_tdata`, hold -4.0 ps at FF on three stream inputs and -13.4 ps in
-  shift mode; 2,048 slew pins at SS. The core clock's port skew is 138.7
-  ps (limit 42), with the output stage's first entry clocked 139 ps after
-  the ports' mean, and the clock slew 202.5 ps at `g_merge[3]` (limit 60).
-  No ECO stage on extracted parasitics is in the top's chain yet.
-- The own flat-timing check on run r26 (both levels linked flat) reads
-  func setup +10.3 ps and hold -154.1 ps at SS, which disagrees with
-  sign-off's timing of the top (the walker's -322.5 ps path is missing,
-  and `clk` reaches the register file's counters at 277.4 ps there,
-  while sign-off puts the core clock's port registers near 627.5 ps);
-  whether it annotated the top's parasitics was not
-  checked, so its figures are not relied on and its row stays open.
+- Timing of the top on extracted parasitics (run r28, routed, before its
+  ECO; sign-off's timing checks with `--only`): setup -238.2 ps at SS,
+  worst from `g_merge[2]`'s `enabled` registers through hold buffers and a
+  high-fanout tree into `down_keep`, output setup -82.3 ps at `m_res_tdata`
+  (the output stage's muxes sit 130 to 230 um from the east-edge ports,
+  behind the `read_select` fanout), hold -19.0 ps at FF into
+  `g_broadcast[2]`'s scan inputs, and 2,358 slew pins at SS. The ECO
+  stage's repairs reach -16.1 ps on estimates; its result after the
+  reroute has not been judged.
+- The core clock's port skew is 109.0 ps at SS (limit 42, run r28), with
+  `u_output_stage`'s `g_entry[1]` registers at 821.8 ps against the
+  ports' mean of 712.9 ps. Splitting the wide tree nets left
+  `g_broadcast[2]`'s `in_data` registers 96 ps after their column's mean
+  at the tree stage (run r28), behind a clone that feeds their beat gate.
+- The own flat-timing check (run r26, one corner a session) annotates
+  every loaded driver and lists 3,429 dead drivers that have no load and
+  no wire (unread `claim_job` and `slot_job` bits in each slice's `u_rob`,
+  and 5 at the top, among them a buffer on a tie cell that the scan
+  stitch leaves at `scan_out[8]`). It reads func setup -322.5 ps at SS,
+  as sign-off, but hold +0.7 ps (func) and +11.7 ps (shift) at FF where
+  sign-off reads -4.0 and -13.4 ps; that difference is not traced. It has
+  not been run on runs r27 or r28.
 - On run r26's final netlists the own scan shift passes every chain of
   both levels (Verilator: nine top chains of up to 15,039 flops, built in
   407 s and shifted in 6 s a pattern, against about 4.6 hours in Icarus
   for run r18), and the four-state, SLVT (top 20.72%), n-well tap and
   scan-input cone checks pass.
-- The scan input `scan_in[8]` drives the config domain's
-  `u_axil_slave/read_select[11]` directly, since chain 8 is stitched by
-  location, and in `func` mode that path has no bound between `clk` and
-  `cfg_clk` (sign-off's constrained check, run r26).
+- The scan input `scan_in[8]` now enters chain 8 at a core clock flop,
+  and sign-off's constrained check passes (run r28).
 - The sign-off command's lvs check reports 2,928 n-wells without a tap
   inside the slices' outlines in the top's GDS (run r18), while the slice's
   own lvs reports none on the same slice GDS. Traced in the merged GDS,
@@ -172,27 +158,27 @@ Every open item of the sign-off command is a row in `signoff/pending`.
   of each other, and on run r26's extracted layout the config clock's port
   skew is 10.6 ps (limit 84; run r18: 101.4 ps) and the shift-mode port
   skew 139.0 ps (limit 500; run r18: 637.8 ps).
-- The top's ECO stage on extracted parasitics is not in the chain to
-  finishing, and the slice's first three ECO stages and the top's still
-  route every net again. With the other nets' wires kept, the detailed
-  router's passes flag every via of a kept wire as a cut short against its
-  own net (890 in one 4 um window of an unchanged slice). The slice's last
-  ECO stage (run r23) routes only the nets it changes, in a second session
-  with every other net held as special wiring, and left 838 nets routed
-  clean in two sessions of about 7 minutes; a hold round's change set (977
-  buffers in run r22) has not finished that way within 14 GB.
+- The top's ECO stage routes every signal net again, about as long as
+  the route stage (run r27's route: 1 h 18 min on 11 threads), because
+  the scratch route of only the changed nets, which serves the slice's
+  last ECO (run r23: 838 nets routed clean in two sessions of about 7
+  minutes), did not converge at the top: on run r27 its first iteration
+  over 7,576 changed nets took 38 minutes and left 26,678 markers. With
+  the other nets' wires kept, the detailed router flags every via of a
+  kept wire as a cut short against its own net (890 in one 4 um window of
+  an unchanged slice), which is why both ECOs start from a scratch
+  session or an empty layout.
 - Hold at the stream ports: the minimum input delay is 0 ps from the mean
   arrival, and with the 5% derates on two clock paths of about 650 ps that
   share only their first part, the stream inputs need delay for hold
   (1,391 hold cells within 15 um of the west edge at run r19's global
   route, 1,537 in run r18).
 - `make signoff` from an empty `build/` has not been run on the current
-  commit, and it cannot yet end within six hours: the slice alone
-  took 4 h 14 min from its grid to its views in run r20, 2 h 35 min of it
-  in four full detailed routes, and the top's detailed route alone took
-  4 h 54 min in run r26 (14 threads, 18 iterations), beside the slice's
-  release run of 4 h 6 min on one core. The slice's last ECO stage (run
-  r23) took 20 minutes and its sign-off 44 minutes beside the top's rebuild.
+  commit, and it cannot yet end within six hours: the slice took 4 h 14
+  min from its grid to its views in run r20, the top about 1 h 15 min
+  from its grid to global route and 1 h 18 min to 1 h 54 min in detailed
+  route (runs r27 and r28), its ECO stage about as long again, and
+  sign-off's drc of the top alone 3 h 28 min on 4 jobs (run r27).
 - No release has been made: release 1.0 waits for a `make signoff` from a
   clean checkout that produces every view and both verdicts. The slice
   passes `signoff run --release` (run r26); the top's release run would
