@@ -120,3 +120,32 @@ wires, and the second had not ended 35 minutes later, so it was stopped.
 The whole route of run r27 took 1 h 18 min. The ECO stage therefore
 routes every signal net again by default (commit d2e1107), and the issue
 of the changed-net route at the top stays open.
+
+Logic checks of the routed layout
+---------------------------------
+
+``signoff run --only equiv,rtl,structure,crossings`` on the same copy:
+equiv and rtl pass (their rows, open since run r18, are removed; rtl
+rests on 20,000 random cycles for 36 of 36,955 compare points, the
+``in_job[151..]`` bits of the broadcast stages), structure passes, and
+crossings failed on eight crossings without an entry, each ``scan_in``
+port into its slice's ``scan_in`` pin in func. Since commit eb10ffb
+those ports drive the slices' pins directly, and with the setup-only
+false path on ``scan_in`` in func the check takes them as asynchronous
+inputs, while the scan flop behind the pin lies inside the slice view
+where it cannot look. They are listed as scheme "other" for func, with
+scan_en held at 0 as the reason, and ``--only crossings`` then passes (5
+of 5).
+
+Clock skew at the output stage
+------------------------------
+
+Traced in a scratch timing session on the finished copy at SS: the
+latest port register, ``u_output_stage/g_entry[1].value[221]`` at 876.8
+ps on the hold side, sits behind ``tree_split_83``, a clone made by the
+split, which costs 116.0 ps with the wire from ``clkbuf_1_0_0`` of the
+entry's beat clock out to it, and then behind a leaf buffer at 82.3 ps.
+The split moves a far group's wire from the leaf net to the net above it
+rather than shortening it, so the next attempt places the clones before
+the tree's upper levels are built, or clusters the sinks in smaller
+regions, instead of cloning drivers afterwards.

@@ -42,6 +42,13 @@ modes = ["func"]
 reason = "both resets come from outside and pass through a two-flop synchronizer on their own clock, on assertion and release"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "each scan_in port drives its slice's scan_in pin directly, and in func scan_en is held at 0, so the slice's first scan flop takes its D input and never reads scan_in; the port has a setup-only false path in func, whose cone the own scan-in cone check shows to end at scan inputs alone"
+
+[[crossing]]
 scheme = "static"
 from = ["u_slice_*.out_user"]
 to = ["g_merge[*].u_merge_stage.down_user"]
