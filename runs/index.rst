@@ -363,6 +363,17 @@ runs that decided something are listed below the table.
      - 2 router markers
      - 78,394
      - ``-``
+   * - r28
+     - ``piccolo_hmac``
+     - d2e1107 (the route of r28, ECO stage in the chain)
+     - finishing after the ECO stage, 2 markers
+     - -390.0 (extracted)
+     - -85,754.8 (extracted)
+     - -5.5 FF (extracted)
+     - overflow in the ECO's global route
+     - 2 router markers
+     - 81,677
+     - ``-``
 
 Records
 -------

@@ -149,3 +149,51 @@ The split moves a far group's wire from the leaf net to the net above it
 rather than shortening it, so the next attempt places the clones before
 the tree's upper levels are built, or clusters the sinks in smaller
 regions, instead of cloning drivers afterwards.
+
+The ECO stage and finishing
+---------------------------
+
+``make top-finish`` ran the extract stage, the ECO stage (1 h 47 min
+after reading, on 4 threads and 11 for its route) and the finish stage.
+From ``reports/eco.rpt``:
+
+- gate balance on extracted parasitics: 24 clock gates below the latest
+  took one to three delay stages, toward a reference of 762.0 ps at SS;
+- repair_design: 1,623 buffers on 1,518 nets, 544 cells resized;
+- setup repair, 3 rounds: -16.1 ps, TNS -78.9 ps at SS on estimates for
+  the changed nets; hold +10.0 ps at FF;
+- 18,417 cells changed on 8,405 nets, 4,473 cells legalized; the new
+  global route ended with overflow (GRT-0115; 92 congested cells in
+  ``reports/eco_congestion.rpt``, at x 520 to 555 um in ``g_merge[2]``
+  and ``g_merge[3]``), where the grt stage had none;
+- the detailed route of all 67,229 signal nets converged to 2 markers at
+  iteration 17 (59,930 after iteration 0), the same two places as the
+  route stage's, no antenna violation.
+
+Finished and extracted (``reports/final.rpt``)::
+
+                          routed (extract stage)   after the ECO
+  setup WNS at SS         -238.2 ps                -390.0 ps
+  setup TNS at SS         -64.0 ns                 -85.8 ns
+  setup WNS at FF         +30.5 ps                 -68.0 ps
+  hold WNS at FF          -19.0 ps                 -5.5 ps
+  slew violations         2,399                    603
+  cells                   66,405                   69,688
+  SLVT of placed          16.2%                    16.2%
+
+The ECO made setup worse. The worst path, into ``g_merge[3]``'s
+``down_data[252]`` (a scratch timing session at SS), runs from the stage's
+``enabled`` register through its select tree, whose wires now take 92,
+90, 136 and 65 ps at up to 409 ps of slew, and then through two HB4 hold
+cells (108 and 114 ps) that sit on the data input it shares with the
+slice outputs. The picture (``doc/images/piccolo_hmac_routed_r28.png``)
+shows the cause of the long wires: M6 and M7 wires of the east half leave
+the spine over slices 2, 3, 6 and 7 between x 550 and 650 um, where the
+ECO's buffers crowded the merge stages and its global route overflowed.
+The gate balance also moved the gates' target to the latest gate (762.0
+ps against the tree stage's 666.2 ps), which makes the slices' outputs
+earlier against the top's registers and keeps the hold cells on those
+shared inputs. The next ECO attempt must keep the balance at the tree's
+target, leave the slew repair of the dense merge stages to sizing rather
+than new buffers, and route globally without overflow before the detailed
+route; the routed layout before the ECO is the better one of this run.

@@ -8,17 +8,17 @@ ASAP7 at 1.19 GHz as a top level, `piccolo_hmac`, with eight copies of one
 hardened partition, `hmac_slice`, each holding two SHA-256 engines of two
 interleaved contexts and five SRAMs.
 
-![Routed piccolo_hmac](doc/images/piccolo_hmac_routed_small.png)
+![Routed piccolo_hmac](doc/images/piccolo_hmac_routed_r28_small.png)
 
-The routed top of run r26, drawn by the top's picture stage: eight slices
-in two rows (R0 north, MX south) with the reserved M6 band on each
-spine-facing edge, the spine's units by colour with the input stage and
-walker at the west end and the output stage at the east, and the spine's
-routing by layer below, where the detailed router's detours around x 550
-um reach up to 89 um beyond the spine's edges. The full picture
-of run r26, the routed top of run r18, the routed slice of run r23, the
-placed slice of run r20 and the placed top of run r25 are in
-`doc/images/`.
+The top of run r28 after its ECO stage, drawn by the top's picture stage:
+eight slices in two rows (R0 north, MX south) with the reserved M6 band
+on each spine-facing edge, the spine's units by colour with the input
+stage and walker at the west end and the output stage at the east, and
+the spine's routing by layer below. The M6 and M7 wires that leave the
+spine over slices 2, 3, 6 and 7 between x 550 and 650 um are the ECO's
+detours (see open items). The full picture of run r28, the routed tops
+of runs r18, r26 and r27, the routed slice of run r23, the placed slice of
+run r20 and the placed top of run r25 are in `doc/images/`.
 
 **Status: the slice is signed off, the top is not.** The RTL was frozen
 at commit 0684d07. Three later changes, each with a reason from a report,
@@ -48,9 +48,11 @@ every signal net again, because routing only the changed nets was slower
 than a whole route at the top (run r27). Run r28's routed layout, judged
 before its ECO by sign-off's timing and IR checks, reads setup -238.2 ps
 at SS, output setup -82.3 ps, hold -19.0 ps at FF, `clk` port skew 109.0
-ps (limit 42) and 2,358 slew pins. Its ECO repairs reach -16.1 ps on
-estimates for the changed nets; the layout after the ECO has not yet been
-judged.
+ps (limit 42) and 2,358 slew pins. The ECO stage's repairs reached -16.1
+ps on estimates, but its buffers crowded the east half of the spine, its
+global route overflowed there, and after its reroute the finished layout
+reads setup -390.0 ps at SS with 603 slew pins (the finish stage's own
+extraction), so the ECO recipe is the next thing to fix.
 No full sign-off run of the top has been made since run r18.
 
 ## Targets and results
@@ -58,7 +60,7 @@ No full sign-off run of the top has been made since run r18.
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | setup +13.2 ps at SS, hold +11.4 ps at FF, clock pin slew 52.0 ps at TT, port skew 38.2 ps | `signoff`, run r23 |
-| Core clock, top | as above | run r28 routed, before its ECO (`--only`): setup -238.2 ps at SS (1,144 endpoints, `g_merge[2]`'s `down_keep`), output setup -82.3 ps at SS at `m_res_tdata`, hold -19.0 ps at FF (func) and -15.1 ps (shift), `clk` port skew 109.0 ps (limit 42), clock slew 69.2 ps at TT on 2 pins (limit 60) | `signoff --only power,ir,timing`, run r28 |
+| Core clock, top | as above | best: run r28 routed, before its ECO (`--only`): setup -238.2 ps at SS (1,144 endpoints, `g_merge[2]`'s `down_keep`), output setup -82.3 ps at SS at `m_res_tdata`, hold -19.0 ps at FF (func) and -15.1 ps (shift), `clk` port skew 109.0 ps (limit 42), clock slew 69.2 ps at TT on 2 pins (limit 60); after its ECO stage: setup -390.0 ps at SS, hold -5.5 ps at FF (finish stage's extraction) | `signoff --only power,ir,timing`, run r28; `reports/final.rpt` of run r28 |
 | Throughput, sustained four-SID headers | at most 13.0 cycles per header | 12.37 cycles (`FIGURE packet_interval_cycles`) | bench `+test=sustained` at commit 868efad |
 | Slice utilization | 54% on the final layout, within one point | 54.94% | run r23 |
 | Channels between slices | at most 12 um | 11.232 um | run r17, floorplan check |
@@ -69,7 +71,7 @@ No full sign-off run of the top has been made since run r18.
 | Static IR drop, slice share | 0.6% per rail | 0.48% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r23 |
 | Static IR drop, both levels | 3% per rail at 1.25 times peak power | top alone VDD 1.166%, VSS 1.156% against its 1.8% (run r28, grid with 522 nm M3 straps); the own sum over both levels on run r26's layout (top VDD 1.167%): VDD 2.059%, VSS 2.039%; estimates, SRAM power from Liberty | `signoff --only power,ir`, runs r26 and r28; `scripts/ir_sum.py` on run r26 |
 | DRC, LVS | clean | slice clean (r23); top: drc clean on 675 of 3,375 windows on the grid with M3 and M4 straps (run r27; run r28's wider M3 straps not yet drawn), 57 shorts in run r26's lvs from its 669 route markers (runs r27 and r28 not judged), 2,928 n-wells reported without a tap (a tool row: the own check finds every n-well tapped) | `signoff --only drc`, run r27; `--only lvs`, run r26; `make well-taps` |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (r23), and with the release bars (r26); top: last full run SIGNOFF FAIL (r18); run r28's routed layout before its ECO, with `--only power,ir,timing`: power, ir, corners, parasitics, sdc, exceptions and constrained pass, slack, clocks and electrical stay open; run r27's drc passes | `signoff`, runs r18, r23, r26, r27 and r28 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (r23), and with the release bars (r26); top: last full run SIGNOFF FAIL (r18); run r28's routed layout before its ECO, with `--only`: power, ir, corners, parasitics, sdc, exceptions, constrained, equiv, rtl, structure and crossings pass, slack, clocks and electrical stay open; run r27's drc passes | `signoff`, runs r18, r23, r26, r27 and r28 |
 
 ## Building
 
@@ -123,9 +125,16 @@ Every open item of the sign-off command is a row in `signoff/pending`.
   high-fanout tree into `down_keep`, output setup -82.3 ps at `m_res_tdata`
   (the output stage's muxes sit 130 to 230 um from the east-edge ports,
   behind the `read_select` fanout), hold -19.0 ps at FF into
-  `g_broadcast[2]`'s scan inputs, and 2,358 slew pins at SS. The ECO
-  stage's repairs reach -16.1 ps on estimates; its result after the
-  reroute has not been judged.
+  `g_broadcast[2]`'s scan inputs, and 2,358 slew pins at SS. After the
+  ECO stage (run r28, the finish stage's extraction): setup -390.0 ps at
+  SS into `g_merge[3]`'s `down_data`, hold -5.5 ps at FF, 603 slew pins.
+  Its 1,623 slew buffers crowded the merge stages, its global route
+  overflowed at x 520 to 555 um, and the reroute took the merge stages'
+  select trees over the slices; its gate balance also raised the gates'
+  target from 666.2 to 762.0 ps, which keeps hold cells on the merge
+  stages' inputs from the slices. Three ECO rounds of different kinds
+  (run r26's changed-net route, stopped; run r27's, stopped; run r28's
+  full reroute, worse) have not closed setup.
 - The core clock's port skew is 109.0 ps at SS (limit 42, run r28), with
   `u_output_stage`'s `g_entry[1]` registers at 821.8 ps against the
   ports' mean of 712.9 ps. Splitting the wide tree nets left
