@@ -197,3 +197,35 @@ shared inputs. The next ECO attempt must keep the balance at the tree's
 target, leave the slew repair of the dense merge stages to sizing rather
 than new buffers, and route globally without overflow before the detailed
 route; the routed layout before the ECO is the better one of this run.
+
+Sign-off of the finished layout
+-------------------------------
+
+``signoff run --only placement,macros,grid,routing,antenna,lvs,timing``
+on the finished layout (6 jobs, ``build/signoff/piccolo_hmac_r28``):
+
+===========================  ==========================================
+check                        run r28 after its ECO
+===========================  ==========================================
+placement, macros, grid      pass
+antenna                      N/A (the kit has no antenna rules)
+corners, parasitics, sdc     pass
+exceptions, constrained      pass
+slack, setup SS              -390.0 ps at ``g_merge[3]``, 865 endpoints
+slack, output setup SS       -179.2 ps at ``m_res_tdata[256]``
+slack, setup FF              -48.3 ps
+slack, hold FF               -5.5 ps, ``u_slice_5/out_data[12]`` into
+                             ``g_merge[1]``, 26 endpoints
+clocks, ``clk`` port skew    112.8 ps at SS (limit 42), the input
+                             stage's ``count[0]`` early at 635.5 ps
+                             against a mean of 748.4 ps
+clocks, clock slew TT        67.1 ps on 6 register file pins
+electrical, slew SS          571 pins, worst 0.633 ns in ``g_merge[3]``
+lvs                          1 short (the M2 short at
+                             ``g_counter[8].high[14]``), and the
+                             2,928 n-wells of the tool row
+===========================  ==========================================
+
+The ECO cleared three quarters of the slew pins but moved the output
+port path from -82.3 to -179.2 ps and the port registers' mean from
+712.9 to 748.4 ps, with the gate balance's later target.
