@@ -208,6 +208,8 @@ on the finished layout (6 jobs, ``build/signoff/piccolo_hmac_r28``):
 check                        run r28 after its ECO
 ===========================  ==========================================
 placement, macros, grid      pass
+routing                      2 markers, the router's last two (the M2
+                             short and the M5 spacing to ``u_slice_3``)
 antenna                      N/A (the kit has no antenna rules)
 corners, parasitics, sdc     pass
 exceptions, constrained      pass
@@ -229,3 +231,6 @@ lvs                          1 short (the M2 short at
 The ECO cleared three quarters of the slew pins but moved the output
 port path from -82.3 to -179.2 ps and the port registers' mean from
 712.9 to 748.4 ps, with the gate balance's later target.
+
+The run's verdict is SIGNOFF PARTIAL (8 passed; routing, lvs, slack,
+clocks and electrical open).

@@ -71,7 +71,7 @@ No full sign-off run of the top has been made since run r18.
 | Static IR drop, slice share | 0.6% per rail | 0.48% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r23 |
 | Static IR drop, both levels | 3% per rail at 1.25 times peak power | top alone VDD 1.166%, VSS 1.156% against its 1.8% (run r28, grid with 522 nm M3 straps); the own sum over both levels on run r26's layout (top VDD 1.167%): VDD 2.059%, VSS 2.039%; estimates, SRAM power from Liberty | `signoff --only power,ir`, runs r26 and r28; `scripts/ir_sum.py` on run r26 |
 | DRC, LVS | clean | slice clean (r23); top: drc clean on 675 of 3,375 windows on the grid with M3 and M4 straps (run r27; run r28's wider M3 straps not yet drawn), 1 short in run r28's lvs after its ECO, at the router's last M2 marker (run r26: 57), 2,928 n-wells reported without a tap (a tool row: the own check finds every n-well tapped) | `signoff --only drc`, run r27; `--only lvs`, run r26; `make well-taps` |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (r23), and with the release bars (r26); top: last full run SIGNOFF FAIL (r18); run r28's routed layout before its ECO, with `--only`: power, ir, corners, parasitics, sdc, exceptions, constrained, equiv, rtl, structure and crossings pass, slack, clocks and electrical stay open; run r28's finished layout (`--only`): placement, macros and grid pass, lvs has one short; run r27's drc passes | `signoff`, runs r18, r23, r26, r27 and r28 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (r23), and with the release bars (r26); top: last full run SIGNOFF FAIL (r18); run r28's routed layout before its ECO, with `--only`: power, ir, corners, parasitics, sdc, exceptions, constrained, equiv, rtl, structure and crossings pass, slack, clocks and electrical stay open; run r28's finished layout (`--only`): placement, macros and grid pass, routing has 2 markers and lvs one short; run r27's drc passes | `signoff`, runs r18, r23, r26, r27 and r28 |
 
 ## Building
 
