@@ -29,7 +29,12 @@ set copy [open $view_sdc w]
 puts $copy [join $lines "\n"]
 close $copy
 
+# extract_parasitics alone leaves the timer without wires, which made the views' clock-to-output
+# about 100 ps early at FF (run r28), so the extracted parasitics are read back before timing.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set extracted $build_dir/objects/final_extracted_$view.spef
+write_spef $extracted
+read_spef $extracted
 set ::clock_tree_built 1
 set ::env(SLICE_SDC_DIR) $sdc_dir
 read_sdc $view_sdc
