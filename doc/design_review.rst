@@ -155,7 +155,7 @@ stage. The architecture was changed for each finding as listed, and
        two thirds of its length, for a repeater of the trunk and one of
        ``cfg_clk`` each, so no clock wire there is longer than 80 um.
      - Clock tree stage report (trunk arrivals), clock slew at sign-off
-     - Trunk and config repeaters 29 to 33 ps a stage at SS, both chains 127 ps at the channel's top (run r19, clock tree stage), 127.4 and 128.4 ps in run r25; slew judged at sign-off, not run yet
+     - Trunk and config repeaters 29 to 33 ps a stage at SS, both chains 127 ps at the channel's top (run r19, clock tree stage), 127.4 and 128.4 ps in run r25; on run r28's finished layout sign-off's clock slew is 67.1 ps at TT on 6 register file clock pins (limit 60) and within the limit on every trunk and config repeater pin
    * - R3-2
      - Each path from the pin to a column tap is 507 um, not 470 um, and
        needs eight repeaters, so the taps sit near 370 ps at SS and the top
@@ -173,7 +173,7 @@ stage. The architecture was changed for each finding as listed, and
      - Low
      - The offset is stated, and hold repair at FF covers the crossings.
      - Hold at FF at sign-off (slack check)
-     - Open: sign-off's hold at FF has not run on the new tree
+     - Fails by 2.4 ps: on run r28's finished layout, with the rewritten slice views, sign-off's worst hold at FF in ``func`` is such a crossing, ``u_axil_slave``'s ``counter_clear`` into a scan input of ``g_merge[0]`` (4 endpoints miss)
    * - R3-4
      - Fed from the trunk, the config clock mux's test input arrives at
        about 150 ps, so in ``shift`` the config registers would sit about
@@ -187,7 +187,7 @@ stage. The architecture was changed for each finding as listed, and
        stages.
      - Clock tree stage report (config registers in ``shift``), hold in
        ``shift`` at sign-off
-     - Config registers 646 ps against a core mean of 610 ps in shift before repair, on the trunk one window below the mux (run r19, clock tree stage), 648.3 against 600.1 ps in run r25; sign-off's shift hold not run yet
+     - Config registers 646 ps against a core mean of 610 ps in shift before repair, on the trunk one window below the mux (run r19, clock tree stage), 648.3 against 600.1 ps in run r25; sign-off's hold in ``shift`` on run r28's finished layout: -0.7 ps at FF on a core path (``u_output_stage`` into a scan input of ``g_merge[2]``), none on the config registers; shift port skew 120.0 ps (limit 500)
    * - R3-5
      - A release decided from the registered occupancy alone ignores a beat
        released in the cycle before. With ready falling in cycle 6, the beat
@@ -215,4 +215,4 @@ stage. The architecture was changed for each finding as listed, and
      - The figures state the clock path's derate. The multiplexer path
        (about 317 ps at SS, estimated) still fits.
      - Port setup at sign-off (``output_setup``)
-     - Open: the output port's setup on the layout has not run
+     - Fails: output setup -179.2 ps at SS on run r28's finished layout (``read_select`` to ``m_res_tdata[256]``), -82.3 ps on its routed layout before the ECO; the multiplexers sit 130 to 230 um from the east-edge ports

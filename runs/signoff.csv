@@ -13,16 +13,16 @@ hmac_slice,synth_cells,66336
 hmac_slice,timed_endpoints,63729
 hmac_slice,wire_length_um,862151
 piccolo_hmac,bench_packet_interval_cycles,12.37
-piccolo_hmac,cell_area_um2,8585.67
+piccolo_hmac,cell_area_um2,9950.98
 piccolo_hmac,core_area_um2,331962
 piccolo_hmac,die_area_um2,334537
-piccolo_hmac,excepted_endpoints,12
-piccolo_hmac,exceptions,8
-piccolo_hmac,hold_slack_ns,-0.706394
+piccolo_hmac,excepted_endpoints,21
+piccolo_hmac,exceptions,9
+piccolo_hmac,hold_slack_ns,-0.005529
 piccolo_hmac,max_delays_ns,0.84
 piccolo_hmac,period_ns,0.84
-piccolo_hmac,power_mw,198.299
-piccolo_hmac,setup_slack_ns,-0.141022
-piccolo_hmac,synth_cells,42619
+piccolo_hmac,power_mw,198.845
+piccolo_hmac,setup_slack_ns,-0.390031
+piccolo_hmac,synth_cells,39682
 piccolo_hmac,timed_endpoints,53610
-piccolo_hmac,wire_length_um,1.60714e+06
+piccolo_hmac,wire_length_um,2.0997e+06
