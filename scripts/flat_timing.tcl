@@ -146,6 +146,18 @@ if {!$failures} {
   puts "pass $top $mode $corner annotation: every loaded driver annotated ($annotation_file)"
 }
 
+# clock gates in shift
+# The gates' SE pins are set don't-care before the SDC holds scan_en at 1, so the constant still reaches
+# every scan flop's SE but not the gates, whose clock arcs OpenSTA would otherwise disable. Each gate then
+# warns that the propagated 1 differs from its don't-care, which is expected, so that warning is off.
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+  if {[llength $gates]} {
+    set_logic_dc [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    suppress_msg 1521
+  }
+}
+
 # port budgets count from the built tree's mean clock arrival
 set clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -176,6 +188,134 @@ foreach check [expr {$corner eq "SS" ? {max min} : {min}}] {
     incr failures
   }
 }
+
+# untimed endpoints
+# An input pin or output port with neither a setup nor a hold slack is untimed. One held at a constant, or
+# one that a constant elsewhere on its cell cuts off, has nothing to time in this mode and is listed. Every
+# other fails the check. Outputs that drive nothing are the dead drivers above.
+set endpoints [lmap pin [sta::endpoints] {expr {[$pin is_load] ? $pin : [continue]}}]
+set untimed [dict create constant {} blocked {} unclocked {} unreached {}]
+foreach pin $endpoints {
+  if {abs([get_property $pin slack_max]) < 1e20 || abs([get_property $pin slack_min]) < 1e20} {
+    continue
+  }
+
+  set held [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
+  foreach net [get_nets -quiet -of_objects $pin] {
+    if {$net eq "NULL"} {
+      continue
+    }
+    set iterator [$net connected_pin_iterator]
+    while {!$held && [$iterator has_next]} {
+      set other [$iterator next]
+      if {[$other is_driver] && [sta::pin_sim_logic_value $other] in {0 1}} {
+        set held 1
+      }
+    }
+    $iterator finish
+  }
+  if {$held} {
+    dict lappend untimed constant [get_full_name $pin]
+    continue
+  }
+
+  # clocked when a clock reaches the active edge of any of its checks
+  set checks 0
+  set clocked 0
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {!$clocked && [$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ni {setup hold recovery removal}} {
+      continue
+    }
+    incr checks
+    set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    set paths [[lindex [[$edge from_pin] vertices] 0] path_iterator $active max]
+    while {[$paths has_next]} {
+      if {[regexp {\(clock (prop|ideal)\)} [[$paths next] tag]]} {
+        set clocked 1
+        break
+      }
+    }
+    $paths finish
+  }
+  $edges finish
+  if {$checks} {
+    dict lappend untimed [expr {$clocked ? "unreached" : "unclocked"}] [get_full_name $pin]
+    continue
+  }
+
+  # an input whose every arc is disabled by a constant on another input of its cell
+  set blocked [expr {![$pin is_top_level_port]}]
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {$blocked && [$edges has_next]} {
+    set edge [$edges next]
+    if {![$edge is_disabled_constant]} {
+      set blocked 0
+    }
+  }
+  $edges finish
+  dict lappend untimed [expr {$blocked ? "blocked" : "unreached"}] [get_full_name $pin]
+}
+
+# register and macro inputs held at a constant, which OpenSTA drops from its endpoints
+set endpoint_set [dict create]
+foreach pin $endpoints {
+  dict set endpoint_set $pin 1
+}
+set macros [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"]
+set check_pins [concat [all_registers -data_pins] [get_pins -quiet -of_objects $macros -filter "direction == input"]]
+set dropped 0
+foreach pin $check_pins {
+  if {![dict exists $endpoint_set $pin] && [sta::pin_sim_logic_value $pin] in {0 1}} {
+    dict lappend untimed constant [get_full_name $pin]
+    incr dropped
+  }
+}
+
+set untimed_file $report_dir/${mode}_untimed_$corner.rpt
+set listing [open $untimed_file w]
+dict for {reason pins} $untimed {
+  foreach name $pins {
+    puts $listing "$reason $name"
+  }
+}
+close $listing
+
+proc group_counts {names top copy_names} {
+  set groups {}
+  foreach name $names {
+    set group [lindex [split $name /] 0]
+    dict incr groups [expr {$group in $copy_names ? $group : $top}]
+  }
+  return [join [lmap {group count} $groups {format "%d in %s" $count $group}] {, }]
+}
+
+set constant [dict get $untimed constant]
+set blocked [dict get $untimed blocked]
+set unclocked [dict get $untimed unclocked]
+set unreached [dict get $untimed unreached]
+set missed [concat $unclocked $unreached]
+if {[llength $constant]} {
+  puts "note $top $mode $corner constant endpoints: [llength $constant] held at a constant in this mode have no path to\
+    time, [group_counts $constant $top $copy_names], first [join [lrange $constant 0 4] {, }] ($untimed_file)"
+}
+if {[llength $blocked]} {
+  puts "note $top $mode $corner blocked inputs: [llength $blocked] cell inputs have every arc disabled by a constant\
+    on another input, so no path continues from them, [group_counts $blocked $top $copy_names],\
+    first [join [lrange $blocked 0 4] {, }] ($untimed_file)"
+}
+if {[llength $missed]} {
+  puts "FAIL $top $mode $corner endpoints: [llength $missed] of [expr {[llength $endpoints] + $dropped}] untimed,\
+    [llength $unclocked] without a clock edge at their clock pin and [llength $unreached] reached by no timed path,\
+    [group_counts $missed $top $copy_names], first [join [lrange $missed 0 4] {, }] ($untimed_file)"
+  incr failures
+} else {
+  set total [expr {[llength $endpoints] + $dropped}]
+  puts "pass $top $mode $corner endpoints: [expr {$total - [llength $constant] - [llength $blocked]}] of $total timed,\
+    [llength $constant] held at a constant, [llength $blocked] blocked, none untimed ($untimed_file)"
+}
+
 if {$failures} {
   exit 1
 }

@@ -201,3 +201,119 @@ def test_missing_inputs_fail(tmp_path):
     environment = inputs(tmp_path, 1000)
     environment["FLAT_BLOCK"] = "other"
     assert run_check(environment).returncode == 1
+
+
+def test_unclocked_register_fails(tmp_path):
+    environment = inputs(tmp_path, 1000)
+    block = BLOCK.replace("(clk, d, q)", "(clk, clk_b, d, q)").replace("  input clk;\n", "  input clk;\n  input clk_b;\n")
+    (tmp_path / "block.v").write_text(block.replace("u_second (.CLK(clk)", "u_second (.CLK(clk_b)"))
+    top = TOP.replace("(clk, d, q)", "(clk, clk_b, d, q)").replace("  input clk;\n", "  input clk;\n  input clk_b;\n")
+    (tmp_path / "top.v").write_text(top.replace("(.clk(clk),", "(.clk(clk), .clk_b(clk_b),"))
+    block_nets = [("clk", "*P clk I", ["*I u_first:CLK I"]), ("clk_b", "*P clk_b I", ["*I u_second:CLK I"])] + BLOCK_NETS[1:]
+    top_nets = TOP_NETS + [("clk_b", "*P clk_b I", ["*I u_slice_0:clk_b I", "*I u_slice_1:clk_b I"])]
+    (tmp_path / "block.spef").write_text(SPEF_HEADER + "".join(d_net(*net) for net in block_nets))
+    (tmp_path / "top.spef").write_text(SPEF_HEADER + "".join(d_net(*net) for net in top_nets))
+    result = run_check(environment)
+    assert result.returncode == 1
+    assert "pass tiny_top func SS annotation" in result.stdout
+    assert "FAIL tiny_top func SS endpoints: 4 of 5 untimed, 2 without a clock edge at their clock pin and 2 reached" in result.stdout
+    assert all(count in result.stdout for count in ("1 in u_slice_0", "2 in u_slice_1", "1 in tiny_top"))
+    listing = (tmp_path / "reports" / "func_untimed_SS.rpt").read_text().splitlines()
+    assert "unclocked u_slice_0/u_second/D" in listing
+    assert "unreached q" in listing
+
+
+GATED_BLOCK = """module tile (clk, scan_en, d, q);
+  input clk;
+  input scan_en;
+  input d;
+  output q;
+  wire n1;
+  wire n2;
+  wire gated;
+  DFFHQNx1_ASAP7_75t_R u_first (.CLK(clk), .D(d), .QN(n1));
+  INVx1_ASAP7_75t_R u_invert (.A(n1), .Y(n2));
+  ICGx1_ASAP7_75t_R u_gate (.CLK(clk), .ENA(n1), .SE(scan_en), .GCLK(gated));
+  SDFHx1_ASAP7_75t_R u_second (.CLK(gated), .D(n2), .SI(n1), .SE(scan_en), .QN(q));
+endmodule
+"""
+GATED_TOP = TOP.replace("(clk, d, q)", "(clk, scan_en, d, q)").replace("  input clk;\n", "  input clk;\n  input scan_en;\n")
+GATED_TOP = GATED_TOP.replace("(.clk(clk),", "(.clk(clk), .scan_en(scan_en),")
+GATED_BLOCK_NETS = [("clk", "*P clk I", ["*I u_first:CLK I", "*I u_gate:CLK I"]),
+                    ("scan_en", "*P scan_en I", ["*I u_gate:SE I", "*I u_second:SE I"]),
+                    ("d", "*P d I", ["*I u_first:D I"]),
+                    ("n1", "*I u_first:QN O", ["*I u_invert:A I", "*I u_gate:ENA I", "*I u_second:SI I"]),
+                    ("n2", "*I u_invert:Y O", ["*I u_second:D I"]),
+                    ("gated", "*I u_gate:GCLK O", ["*I u_second:CLK I"]),
+                    ("q", "*I u_second:QN O", ["*P q O"])]
+GATED_TOP_NETS = TOP_NETS + [("scan_en", "*P scan_en I", ["*I u_slice_0:scan_en I", "*I u_slice_1:scan_en I"])]
+
+
+def shift_inputs(tmp_path, corner="SS"):
+    environment = inputs(tmp_path, 1000, corner=corner)
+    (tmp_path / "block.v").write_text(GATED_BLOCK)
+    (tmp_path / "top.v").write_text(GATED_TOP)
+    (tmp_path / "block.spef").write_text(SPEF_HEADER + "".join(d_net(*net) for net in GATED_BLOCK_NETS))
+    (tmp_path / "top.spef").write_text(SPEF_HEADER + "".join(d_net(*net) for net in GATED_TOP_NETS))
+    (tmp_path / "func.sdc").write_text(sdc(1000) + "set_input_delay 0 -clock clk [get_ports scan_en]\n"
+                                       "set_case_analysis 1 [get_ports scan_en]\n")
+    environment["FLAT_MODE"] = "shift"
+    return environment
+
+
+def test_shift_times_registers_behind_gates(tmp_path):
+    result = run_check(shift_inputs(tmp_path))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "pass tiny_top shift SS endpoints:" in result.stdout
+    assert "none untimed" in result.stdout
+    setup = (tmp_path / "reports" / "shift_setup_SS.rpt").read_text()
+    assert "Startpoint: u_slice_0/u_second (rising edge-triggered flip-flop clocked by clk)" in setup
+    assert "Endpoint: u_slice_1/u_second (rising edge-triggered flip-flop clocked by clk)" in setup
+    hold = (tmp_path / "reports" / "shift_hold_SS.rpt").read_text()
+    assert "u_slice_0/u_second/SI" in hold
+
+
+def test_gated_register_in_func_mode_fails(tmp_path):
+    environment = shift_inputs(tmp_path)
+    environment["FLAT_MODE"] = "func"
+    result = run_check(environment)
+    assert result.returncode == 1
+    assert "FAIL tiny_top func SS endpoints:" in result.stdout
+    assert "unclocked u_slice_0/u_second/SI" in (tmp_path / "reports" / "func_untimed_SS.rpt").read_text().splitlines()
+
+
+def test_constant_endpoint_is_listed_and_passes(tmp_path):
+    environment = inputs(tmp_path, 1000)
+    with open(tmp_path / "func.sdc", "a") as constraints:
+        constraints.write("set_case_analysis 0 [get_ports d]\n")
+    result = run_check(environment)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "note tiny_top func SS constant endpoints: 1 held at a constant" in result.stdout
+    assert "constant u_slice_0/u_first/D" in (tmp_path / "reports" / "func_untimed_SS.rpt").read_text().splitlines()
+    assert "pass tiny_top func SS endpoints: 4 of 5 timed, 1 held at a constant, 0 blocked, none untimed" in result.stdout
+
+
+def test_blocked_input_is_listed_and_passes(tmp_path):
+    environment = inputs(tmp_path, 1000)
+    block = BLOCK.replace("(clk, d, q)", "(clk, mask, d, q)").replace("  input d;\n", "  input d;\n  input mask;\n")
+    block = block.replace("  wire n2;\n", "  wire n2;\n  wire n3;\n").replace(".D(n2)", ".D(n3)")
+    block = block.replace("endmodule", "  AND2x2_ASAP7_75t_R u_mask (.A(n2), .B(mask), .Y(n3));\nendmodule")
+    (tmp_path / "block.v").write_text(block)
+    top = TOP.replace("(clk, d, q)", "(clk, mask, d, q)").replace("  input d;\n", "  input d;\n  input mask;\n")
+    (tmp_path / "top.v").write_text(top.replace("(.clk(clk),", "(.clk(clk), .mask(mask),"))
+    block_nets = [net for net in BLOCK_NETS if net[0] != "n2"] + [("n2", "*I u_invert:Y O", ["*I u_mask:A I"]),
+                                                                 ("mask", "*P mask I", ["*I u_mask:B I"]),
+                                                                 ("n3", "*I u_mask:Y O", ["*I u_second:D I"])]
+    top_nets = TOP_NETS + [("mask", "*P mask I", ["*I u_slice_0:mask I", "*I u_slice_1:mask I"])]
+    (tmp_path / "block.spef").write_text(SPEF_HEADER + "".join(d_net(*net) for net in block_nets))
+    (tmp_path / "top.spef").write_text(SPEF_HEADER + "".join(d_net(*net) for net in top_nets))
+    with open(tmp_path / "func.sdc", "a") as constraints:
+        constraints.write("set_case_analysis 0 [get_ports mask]\n")
+    result = run_check(environment)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "note tiny_top func SS blocked inputs: 2 cell inputs have every arc disabled" in result.stdout
+    assert "note tiny_top func SS constant endpoints: 2 held at a constant" in result.stdout
+    listing = (tmp_path / "reports" / "func_untimed_SS.rpt").read_text().splitlines()
+    assert "blocked u_slice_1/u_mask/A" in listing
+    assert "constant u_slice_0/u_second/D" in listing
+    assert "none untimed" in result.stdout
