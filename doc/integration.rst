@@ -10,9 +10,11 @@ array over the block. Ports, registers and reset behaviour are specified in
 
 The slice is signed off and the top is not. The figures below name the
 run that gave them. Run r23 is the slice's final layout and its sign-off,
-run r18 is the first routed top, and runs r19 and r25 are the top rebuilt
-on the clock trunk and then on an even spread of the spine, measured at
-their clock tree and global route stages.
+and run r28 is the top's last finished layout, judged by a full sign-off
+run with the release bars. The slice's timing views were rewritten with
+their extracted wires (commit a32d04d) after run r28 was built, and the
+top's timing figures below are those of sign-off with the rewritten views
+unless a row says otherwise.
 
 Clocks
 ------
@@ -29,34 +31,61 @@ In test mode the config domain runs on ``clk`` and ``cfg_clk`` is not used.
 
 Both clock pins stand side by side on the south edge. Inside, ``clk``
 climbs the port channel between the middle slice columns to an H-tree along
-the spine, and ``cfg_clk`` climbs beside it to the config clock mux. The
-insertion delays below are from the clock tree stage of run r25 at SS,
-before routing. The final layout's figures come with its sign-off run.
+the spine, and ``cfg_clk`` climbs beside it to the config clock mux. Tree
+nets wider than 60 um are split after the tree builder.
 
-.. list-table:: Clock arrival after the pin, run r25, SS
+.. list-table:: Clock arrival after the pin, run r28
    :header-rows: 1
 
    * - Sinks
      - Arrival
-   * - Column taps of the H-tree
-     - 370.5 to 381.0 ps
+     - Source
    * - Slice ``clk`` pins
-     - 399.0 to 406.0 ps
+     - 425.3 to 431.7 ps at SS
+     - clock tree stage, placement estimates
    * - Top registers on ``clk``, mean of each column
-     - 627.6 to 650.5 ps
-   * - Top registers on ``clk``, spread inside a column
-     - 556.1 to 715.6 ps
-   * - Slice registers, slice pin plus the slice view's insertion of 238 ps
-     - 11.7 ps before to 13.9 ps after the mean of their column
-   * - Config registers on ``cfg_clk``, mean of the gated and of the others
-     - 394.9 and 390.3 ps
+     - 666.0 to 676.4 ps at SS
+     - clock tree stage, placement estimates
+   * - Port registers on ``clk``, mean
+     - 748.4 ps at SS, 575.7 ps at TT, 478.5 ps at FF
+     - sign-off, finished layout
+   * - Port registers on ``cfg_clk``, mean
+     - 654.9 ps at SS, 484.7 ps at TT, 386.2 ps at FF
+     - sign-off, finished layout
+
+.. list-table:: Port skew on the finished layout of run r28 (sign-off)
+   :header-rows: 1
+
+   * - Clock, mode
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - ``clk``, ``func``
+     - 112.8 ps
+     - 95.3 ps
+     - 91.5 ps
+     - 42 ps
+   * - ``cfg_clk``, ``func``
+     - 23.1 ps
+     - 17.1 ps
+     - 13.8 ps
+     - 84 ps
+   * - ``clk``, ``shift``
+     - 120.0 ps
+     -
+     -
+     - 500 ps
+
+The ``clk`` port skew misses its limit. The earliest port register at SS
+is ``u_input_stage``'s ``count[0]`` at 635.5 ps, and the latest are the
+output stage's ``g_entry`` registers behind a clone that the tree split
+made. Clock slew reaches 67.1 ps at TT on 6 register file clock pins
+against the limit of 60 ps.
 
 Inside the slice, its own sign-off measured a clock latency of 357.7 ps at
 SS, a skew of 93.4 ps and a skew of 38.2 ps between its port registers
-against the limit of 42 ps (run r23). The skew at the top's port registers
-has not been measured since run r18. Run r18, on the
-clock distribution that run r19 replaced, read 70.6 ps on ``clk`` and
-101.4 ps on ``cfg_clk`` at SS, against limits of 42 ps and 84 ps.
+against the limit of 42 ps (run r23).
 
 Port timing
 -----------
@@ -64,8 +93,8 @@ Port timing
 Outside delays are counted from the mean clock arrival at the block's
 registers, which the constraints take from the register nearest that mean.
 The chip must therefore clock the parser's and the receiver's registers at
-about the same time as the block's registers, which is about 630 to 650 ps
-after the ``clk`` pin at SS (run r25). The minimum input delay is 0 ps, so inputs
+about the same time as the block's registers, which is about 750 ps
+after the ``clk`` pin at SS (run r28). The minimum input delay is 0 ps, so inputs
 must not change before that mean arrival.
 
 .. list-table:: Outside delays in mode ``func``
@@ -112,13 +141,12 @@ must not change before that mean arrival.
      - static at 1
      -
 
-The budgets are not yet met on a routed top. Run r18's sign-off missed
-setup by 141.0 ps from ``m_res_tready``, and run r19 registers that ready.
-At global route run r19 read setup -9.5 ps in the core clock (inside the
-walker) and -93.5 ps in the config clock (worst at ``s_axil_rdata[25]``),
-and hold -9.0 ps at FF. Run r25 reads -143.6 ps in the core clock (in the
-walker and at ``m_res_tdata``), +125.4 ps in the config clock and hold
-+7.5 ps at FF at global route.
+The budgets are not met on the routed top. On run r28's finished layout,
+sign-off reads output setup -179.2 ps at SS into ``m_res_tdata`` from the
+output stage's ``read_select`` registers, core setup -390.0 ps at SS inside
+the merge stages, and hold -2.4 ps at FF on a scan input of ``g_merge[0]``.
+In ``shift``, hold reads -0.7 ps at FF. Paths on the config clock meet
+their budgets.
 
 Resets
 ------
@@ -202,7 +230,7 @@ to it before the old entry is retired.
 Floorplan, pins and bumps
 -------------------------
 
-The block is a rectangle of 744.606 x 449.280 um (run r19). It routes signals on M1 to
+The block is a rectangle of 744.606 x 449.280 um (run r28). It routes signals on M1 to
 M7 and its power on M8 and M9, which leaves no layer for chip wiring over
 it.
 
@@ -312,18 +340,19 @@ bumps is not part of this budget.
    * - Slice drop, worse rail
      - 0.48%
      - r23 sign-off
+   * - Block power, peak workload, TT
+     - 198.8 mW, the slices included
+     - r28 sign-off
+   * - Top drop from the bumps
+     - VDD 1.166%, VSS 1.156% (limit 1.8%)
+     - r28 sign-off
    * - Both levels, 1.25 times peak power
-     - VDD 2.021%, VSS 13.739% (fails)
-     - r18 sign-off of the top with r16's slice
-   * - Top alone, OpenROAD estimate on the changed grid
-     - VDD 2.43%, VSS 1.62% (run r18's grid: 10.26%)
-     - r19 trial database, not sign-off
+     - VDD 2.058%, VSS 2.038% (limit 3%)
+     - own sum of the r23 and r28 sign-off runs
 
 All IR figures are estimates. The SRAMs draw 3.33 mW each in sign-off's
 power, which is the Liberty figure and above the specification's 2.5 mW per
-64x256 macro at one access per cycle, so the drops are pessimistic. The
-OpenROAD estimate differs from sign-off's check in corner, activity, wiring
-and resistance, and no sign-off ir check has run on run r19.
+64x256 macro at one access per cycle, so the drops are pessimistic.
 
 Scan
 ----
@@ -335,84 +364,91 @@ the top. A shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
 switches the config domain's clock. In operation ``test_mode`` and
 ``scan_en`` are tied to 0.
 
-.. list-table:: Chain lengths
+.. list-table:: Chain lengths on the finished layouts
    :header-rows: 1
 
    * - Chains
      - Flops
      - Run
    * - 0 to 7, each
-     - 15,040 (the slice's chain holds 15,038)
-     - r18, traced on its global-route netlist
+     - 15,039 (the slice's chain holds 15,038)
+     - r28 with the slice of run r23
    * - 8
-     - 10,100 in run r18, 10,111 at run r19's placement
-     - r18, r19
+     - 10,111
+     - r28
 
-One load of the longest chain takes 15,040 cycles, about 150 us. In run r18
-all nine chains shifted correctly in simulation of the global-route
-netlist. The final netlists of runs r18 and r19 have not been simulated.
+One load of the longest chain takes 15,039 cycles, about 150 us. On the
+final netlists of run r28 and its slice, all nine chains shift correctly
+in a Verilator simulation from zeros, ones and random initial values.
 The SRAM enables are held off in test mode, so scan neither tests nor
 changes the memories, and the block contains no memory self-test.
 
 Known limits of this release
 ----------------------------
 
-- The top is not signed off. The slice passed its sign-off in run r23, so
-  its views of that run are final.
-- The top's last finished layout is that of run r18, with ``clk`` on the
-  west edge. The pin order file follows the floorplan of run r19, with
-  ``clk`` on the south edge, so the hand-off check fails on that layout's
-  west and south edges. The slice's final layout of run r23 matches its
-  file.
-- The top has no finished layout after run r18. Run r19's detailed route
-  was stopped with 1,700 markers after iteration 10, and run r25's stood
-  at 325 after iteration 14 when this release was written, so the top's
-  port skew, slack on extracted parasitics and IR drop have not been
-  measured since run r18.
-- The stream inputs need hold buffers at the west edge (1,391 in run r19 at
-  global route), because their minimum input delay is 0 ps from the mean
-  register arrival and the two clock paths share only their first part.
-- IR drop of both levels failed on VSS in run r18 (13.739%). The grid change
-  of run r19 is judged only by an estimate.
+- The top is not signed off. On run r28's finished layout its full
+  sign-off run with the release bars fails on setup, output setup and
+  hold, the ``clk`` port skew, clock slew, the slew limit at 571 pins
+  (SS), two routing markers and one short at a register file flop, and
+  the 2,928 n-wells of a tool fault that the project's own tap check
+  shows to be tapped. ``signoff/pending`` lists each with its figure.
+- The slice passed its sign-off in run r23. Its timing views of run r28
+  were written without the extracted wires, so their clock-to-output was
+  about 100 ps early at FF. The views are now written with them, and the
+  top was built on the old views, so its hold repair added delay cells at
+  the merge stages' inputs from the slices that the new views do not ask
+  for. The hand-off delivers the rewritten views.
+- The stream inputs need hold buffers at the west edge, because their
+  minimum input delay is 0 ps from the mean register arrival and the two
+  clock paths share only their first part.
 
 Hand-off views
 --------------
 
-One clean run of the Makefile produces all views below.
+``make handoff`` writes every view below under ``build/handoff/``, one
+folder per level, and reads each back: the LEF in OpenROAD, the GDS in
+KLayout against the database's pin shapes and the pin order, each Liberty
+model in OpenSTA with the netlist of its level in both modes, and the bump
+map against the top's M9 supply pins. On run r28 with the slice of run r23
+and the rewritten slice views, every one of these checks passes.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
+     - Files
      - Contents
    * - GDS
-     - Slice and top
-     - Final layout
+     - ``hmac_slice.gds``, ``piccolo_hmac.gds``
+     - Final layout, the top with the slice cells merged
    * - LEF
-     - Slice and top
-     - Abstract with pins, power pins and obstructions
+     - ``hmac_slice.lef``, ``piccolo_hmac.lef``
+     - Abstract with pins, M9 (top) or M7 (slice) supply pins and
+       obstructions
    * - Liberty
-     - Slice and top
-     - Timing model at the sign-off corners
+     - ``*_slow.lib``, ``*_fast.lib``
+     - Timing model at SS and FF, each written in a session of its own
+       corner from constraints without a driving cell
    * - Netlist
-     - Slice and top
+     - ``hmac_slice.v``, ``piccolo_hmac.v``
      - Final netlist with scan chains
    * - SPEF
-     - Slice and top
-     - Extracted parasitics of the final layout
+     - ``*_slow.spef``, ``*_fast.spef``
+     - Extracted parasitics of the final layout (one rule set serves both
+       corners)
    * - SDC
-     - Slice and top
-     - Constraints for modes ``func`` and ``shift``
+     - ``*_func.sdc``, ``*_shift.sdc``
+     - Constraints of each mode
    * - Bump map
-     - Top
-     - Bump positions and rails (``piccolo_hmac_bumps.csv``)
+     - ``piccolo_hmac_bumps.csv``
+     - Bump positions and rails
    * - Pin orders
-     - Slice and top
-     - The pin order files that the floorplans read (``*_pin_order.csv``)
+     - ``*_pin_order.csv``
+     - The pin order files that the floorplans read
    * - Layout pins
-     - Slice and top
-     - Pin shapes read from the final database (``*_pins.csv``)
+     - ``*_pins.csv``
+     - Pin shapes read from the final database
    * - IR reports
-     - Slice and top
-     - Static IR drop per rail on the peak workload
+     - ``ir/``
+     - Static IR drop per rail on the peak workload, of each level and
+       their sum

@@ -193,3 +193,19 @@ On the routed top of run r18 the scan shift passes through all nine chains
 (11 min 33 s for both levels, against about 4.6 hours in Icarus), every
 n-well reaches a tap (5,796 of 5,796), and flat timing and the IR sum fail
 (see ``signoff/pending``).
+On the finished top of run r28 with the slice of run r23, the scan shift
+passes through all nine chains from zeros, ones and random values, the
+four-state simulation passes, the SLVT share is 18.95% at the top, every
+n-well reaches a tap in both GDS, and each ``scan_in`` reaches only its
+slice pin or one SI pin behind ``scan_en``. Flat timing reads func setup
+-390.0 ps at SS, as sign-off does, and func hold -2.4 ps at FF. It showed
+that the slice's timing views had been written without the slice's wires
+(see run r28's record). In ``shift`` the same session left 25,635 of the
+top's 26,807 endpoints untimed, because the clock gates' arcs are
+disabled in OpenSTA when their SE input is held at 1, and still passed.
+The check now sets the gates' SE pins don't-care ahead of the SDC and
+fails on any endpoint that has neither a setup nor a hold slack, listing
+those held at a constant or cut off by one (commit 23b14d3). On run r28 it
+then times 270,734 of 401,323 endpoints in ``shift``, leaves none untimed,
+and reads shift hold -0.7 ps at FF, as sign-off does with the rewritten
+slice views.

@@ -118,8 +118,8 @@ buffers), but the first scratch iteration of its 7,576 changed nets took
 38 minutes and left 26,678 markers, mostly M2 to M4 shorts against held
 wires, and the second had not ended 35 minutes later, so it was stopped.
 The whole route of run r27 took 1 h 18 min. The ECO stage therefore
-routes every signal net again by default (commit d2e1107), and the issue
-of the changed-net route at the top stays open.
+routes every signal net again by default (commit d2e1107), and the
+changed-net route at the top stays open.
 
 Logic checks of the routed layout
 ---------------------------------
@@ -234,3 +234,150 @@ port path from -82.3 to -179.2 ps and the port registers' mean from
 
 The run's verdict is SIGNOFF PARTIAL (8 passed; routing, lvs, slack,
 clocks and electrical open).
+
+Full sign-off with the release bars
+-----------------------------------
+
+The finished layout of run r28, with the slice of run r23, was judged by
+``signoff run signoff/piccolo_hmac.toml --release`` (5 jobs, own output
+folder), after a run with ``--only bench,size,placement,routing,power,slack
+--record`` and one with ``--only exceptions --record`` had written the top's
+figures to ``runs/signoff.csv`` (the record holds run r18's until then). A
+first attempt of the release run was stopped by the kernel's out-of-memory
+killer during drc (its own process held 30 GB beside two other sign-off
+runs and a Verilator build), and was started again alone.
+
+It ran 2 h 53 min and ended with::
+
+  SIGNOFF FAIL piccolo_hmac (not signed off): 25 passed; failed: routing,
+  lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt,
+  faults
+
+=============================  ================================================
+check                          result
+=============================  ================================================
+lock, design, size, structure  pass
+bench, coverage, mutants       pass (12.37 cycles a header; survivors as listed
+                               in "Verification")
+gatesim                        pass, 22 items on the final netlist
+equiv, rtl, crossings          pass
+placement, macros, grid        pass
+power, ir                      198.8 mW at TT; drop VDD 1.166%, VSS 1.156%
+                               (limit 1.8%), worst at ``u_slice_4`` and
+                               ``u_slice_7``
+corners, parasitics, sdc       pass
+exceptions, constrained        pass
+drc                            pass: no marker in the 675 windows drawn (10,102 s),
+                               715,360 markers in the 19 rules that stock blocks
+                               break too, not judged
+levels, goals, record          pass (record against the figures written above)
+routing                        2 markers (the router's last two)
+lvs                            1 short at ``g_counter[8].high[14]``, and the
+                               2,928 n-wells of the tool row
+slack                          setup -390.0 ps at SS, output setup -179.2 ps,
+                               hold -5.5 ps at FF (old slice views)
+clocks                         ``clk`` port skew 112.8 ps at SS, clock slew
+                               67.1 ps at TT on 6 pins
+electrical                     571 slew pins at SS, one capacitance pin
+=============================  ================================================
+
+So run r28's wider M3 straps are clean in drc, and its IR drop, read in
+the same run, passes on both rails.
+
+Every check that failed is on the pending list, so with the release bars
+each fails instead of standing open. Both record runs and the release run
+read the slice's views as they were then, written without wires (next
+section).
+
+Slice views without wires
+-------------------------
+
+Sign-off's hold at FF (-5.5 ps, ``u_slice_5/out_data[12]`` into
+``g_merge[1]``) and the own flat timing of the same layout (+91.0 ps at
+that endpoint, -2.4 ps worst elsewhere) were traced path by path in
+scratch timing sessions. Capture clock, uncertainty, the common-path
+credit and hold time agree. The difference lies in the slice's Liberty
+views: ``final_views.tcl`` ran ``extract_parasitics`` but never read the
+result into the timer, so the views were written with no wires inside the
+slice. At FF the view's clock path from the slice pin to the launching
+register was 89.2 ps against 169.0 ps with the wires, and the register's
+clock-to-output 54.6 ps against 70.6 ps. A view written again from the
+same database without parasitics matched the delivered one value for
+value. Over the 2,560 endpoints fed from slice outputs, flat timing read
+0.4 to 220.7 ps more hold slack than sign-off (mean 81.3 ps).
+
+Commit a32d04d reads the extracted parasitics back before the views are
+written. The slice's own view reports change accordingly::
+
+                       without wires          with wires
+  setup WNS at SS      +127.2 ps              +17.0 ps
+  hold WNS at SS       -42.2 ps               +21.3 ps
+  hold WNS at FF       -50.3 ps               +7.3 ps
+
+``signoff run --only slack,clocks,electrical`` on run r28's finished top
+with the rewritten views (``-D slice=`` a scratch folder holding them):
+
+===========================  =================  =================
+check                        views of run r28   rewritten views
+===========================  =================  =================
+setup SS                     -390.0 ps, 865     -390.0 ps, 826
+output setup SS              -179.2 ps          -179.2 ps
+hold FF, func                -5.5 ps, 26        -2.4 ps, 4
+hold FF, shift               -5.5 ps, 25        -0.7 ps, 3
+slew SS                      571 pins           773 pins
+``clk`` port skew SS         112.8 ps           112.8 ps
+===========================  =================  =================
+
+With the rewritten views sign-off reads the flat check's func hold at FF
+(-2.4 ps, ``u_axil_slave``'s ``counter_clear`` into a scan input of
+``g_merge[0]``, a path inside the top). The top's flow ran on the old
+views, whose slice outputs came 100 ps early at FF, so its hold repair
+put delay cells on the merge stages' inputs from the slices. Two of them
+(108 and 114 ps at SS) sit on the worst setup path of the finished
+layout. The next top run on the rewritten views is expected to need far
+fewer of them; that is not yet measured. The hand-off views of run r28
+were written again with the rewritten slice views, and every hand-off
+check passes on them.
+
+Own checks on the finished layout
+---------------------------------
+
+``make own-checks`` with the sign-off folders of this layout and of the
+slice's release run:
+
+- scan shift: all nine chains of the final netlists (eight of 15,039
+  flops through the slices, chain 8 of 10,111) from zeros, ones and random
+  values; the slice's chain of 15,038 flops alone;
+- four-state reset simulation: no unknown control output in 800 cycles;
+- SLVT share: top 18.95% (13,202 of 69,674 standard cells), slice 21.47%;
+- n-well taps: none untapped in either GDS;
+- scan-input cone: each ``scan_in`` reaches only its slice pin or one SI
+  pin, behind ``scan_en``;
+- clock slew: the SDCs set no clock-path limit, so the script measures
+  nothing (as in earlier runs);
+- flat timing: func setup -390.0 ps at SS (as sign-off), func hold -2.4 ps
+  at FF, shift hold +36.5 ps at SS and +12.6 ps at FF; the shift figures
+  time only paths inside the slices, see below;
+- IR sum with the slice's release run: VDD 2.058%, VSS 2.038% at 1.25
+  times the workload's power (limit 3%), estimates with SRAM power from
+  Liberty.
+
+Flat timing in shift
+--------------------
+
+The flat check's shift sessions above held ``scan_en`` at 1 on the clock
+gates' SE pins as well, which disables the gates' clock arcs in OpenSTA,
+so 25,635 of the top's 26,807 endpoints went untimed and the check still
+passed. Commit 23b14d3 makes the gates' SE pins don't-care ahead of the
+SDC and fails the check on any endpoint without a setup or a hold slack.
+On this layout the fixed check reads::
+
+  session    timed of all        held constant   blocked   untimed   worst
+  func SS    270,774 of 401,243  130,436         33        0         setup -390.0 ps
+  func FF    270,774 of 401,243  130,436         33        0         hold -2.4 ps
+  shift SS   270,734 of 401,323  130,516         73        0         hold +9.4 ps, setup +133.6 ps
+  shift FF   270,734 of 401,323  130,516         73        0         hold -0.7 ps
+
+The shift hold at FF is a newly timed gated register, ``u_output_stage``'s
+``g_entry[0].value[164]`` into a scan input of ``g_merge[2]``, which
+sign-off with the rewritten slice views reads the same.

@@ -10,68 +10,61 @@ interleaved contexts and five SRAMs.
 
 ![Routed piccolo_hmac](doc/images/piccolo_hmac_routed_r28_small.png)
 
-The top of run r28 after its ECO stage, drawn by the top's picture stage:
-eight slices in two rows (R0 north, MX south) with the reserved M6 band
-on each spine-facing edge, the spine's units by colour with the input
-stage and walker at the west end and the output stage at the east, and
-the spine's routing by layer below. The M6 and M7 wires that leave the
-spine over slices 2, 3, 6 and 7 between x 550 and 650 um are the ECO's
-detours (see open items). The full picture of run r28, the routed tops
-of runs r18, r26 and r27, the routed slice of run r23, the placed slice of
-run r20 and the placed top of run r25 are in `doc/images/`.
+The finished top of run r28: eight slices in two rows (R0 north, MX south)
+with the reserved M6 band on each spine-facing edge, the spine's units by
+colour (input stage and walker at the west end, output stage at the east)
+and its routing by layer. The M6 and M7 wires that leave the spine over
+slices 2, 3, 6 and 7 between x 550 and 650 um are the ECO's detours. The
+full picture and those of earlier runs are in `doc/images/`.
 
-**Status: the slice is signed off, the top is not.** The RTL was frozen
-at commit 0684d07. Three later changes, each with a reason from a report,
-are in commits 647f41e (the slice's registered output beat, run r10; the
-top's output-stage gate enables, run r09) and 868efad (the top's output
-stage with a registered ready, run r18: -141.0 ps from `m_res_tready`).
-The slice, rebuilt for its tag RAM's grid (run r20) and given a last ECO
-that routes only the nets it changes (run r23, commit 360f0e3), passes its
-full `signoff` run: SIGNOFF PASS, 28 checks, setup +13.2 ps at SS and hold
-+11.4 ps at FF, and passes `signoff run --release` on the same layout
-(run r26: SIGNOFF PASS, 29 checks, nothing open). The top's first routed
-layout (run r18) failed sign-off on its clock distribution, grid vias,
-output port, scan wiring and synthesis naming. Each of those has a fix in
-this repository, and the top was rebuilt with them on an even spread of
-the spine and the slice of run r23 (runs r19, r24 and r25). Its detailed
-route on the old grid (run r26) ended with 669 markers, and the cause was
-traced to the grid's via stacks on every rail, which closed the spine's M4
-and M6 tracks to long wires. The grid stage now rises to M7 through M3
-straps of 522 nm under the M7 straps and M4 straps every 2.16 um. On it
-the top routes to one or two markers (runs r27 and r28), run r27's layout
-has no drc marker in the 675 windows that sign-off draws, and the top's IR
-drop passes (run r28: VDD 1.166% against the top's 1.8%). Clock tree nets
-wider than 60 um are split after the tree builder, which took the clock
-slew from 89 pins over the limit to 2 (run r28). The top's ECO stage on
-extracted parasitics now stands between routing and finishing and routes
-every signal net again, because routing only the changed nets was slower
-than a whole route at the top (run r27). Run r28's routed layout, judged
-before its ECO by sign-off's timing and IR checks, reads setup -238.2 ps
-at SS, output setup -82.3 ps, hold -19.0 ps at FF, `clk` port skew 109.0
-ps (limit 42) and 2,358 slew pins. The ECO stage's repairs reached -16.1
-ps on estimates, but its buffers crowded the east half of the spine, its
-global route overflowed there, and after its reroute the finished layout
-reads setup -390.0 ps at SS with 603 slew pins (the finish stage's own
-extraction), so the ECO recipe is the next thing to fix.
-No full sign-off run of the top has been made since run r18.
+## Status
+
+**The slice is signed off. The top is not, and no release has been made.**
+
+- `hmac_slice`: SIGNOFF PASS on run r23 (28 checks), and SIGNOFF PASS with
+  the release bars on the same layout (run r26, 29 checks, nothing open).
+- `piccolo_hmac`: its finished layout of run r28 (RTL frozen at commit
+  0684d07 with the three later changes of commits 647f41e and 868efad,
+  flow at commit d2e1107) went through a full `signoff run --release`:
+  SIGNOFF FAIL, 25 checks passed (drc, ir, power, equiv, rtl, gatesim,
+  mutants, coverage and the rest), failed: slack, clocks, electrical,
+  routing (2 markers) and lvs (one short and the n-wells of a tool row),
+  each on a row of `signoff/pending`.
+- The slice's timing views of run r28 were written without the slice's
+  wires, about 100 ps early at FF. Commit a32d04d fixes that, and the top
+  was built on the old views, so its hold repair added delay cells at the
+  merge stages' inputs from the slices. The top's timing below is that of
+  sign-off with the rewritten views, which agrees with the own flat timing
+  of both levels.
+- Release 1.0 waits for a top built on the rewritten views. The hand-off
+  views of run r28 are built with the rewritten slice views and pass their
+  checks (`make handoff`), but a
+  release would deliver a top that misses timing by 390 ps.
+- A `make signoff` from a clean checkout takes longer than six hours (the
+  slice about 4 h 15 min from its grid to its views, the top about 5 h
+  from its grid to its finished layout, the top's sign-off run
+  2 h 53 min on 5 jobs), and has not been run on the current commit.
+
+Each figure below names its run; the run records in `runs/` give the
+reports it was read from.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | setup +13.2 ps at SS, hold +11.4 ps at FF, clock pin slew 52.0 ps at TT, port skew 38.2 ps | `signoff`, run r23 |
-| Core clock, top | as above | best: run r28 routed, before its ECO (`--only`): setup -238.2 ps at SS (1,144 endpoints, `g_merge[2]`'s `down_keep`), output setup -82.3 ps at SS at `m_res_tdata`, hold -19.0 ps at FF (func) and -15.1 ps (shift), `clk` port skew 109.0 ps (limit 42), clock slew 69.2 ps at TT on 2 pins (limit 60); after its ECO stage: setup -390.0 ps at SS, hold -5.5 ps at FF (finish stage's extraction) | `signoff --only power,ir,timing`, run r28; `reports/final.rpt` of run r28 |
+| Core clock, top | as above | run r28 finished, slice views rewritten with their wires: setup -390.0 ps at SS (826 endpoints, `g_merge[3]`), output setup -179.2 ps at SS at `m_res_tdata`, hold -2.4 ps at FF (func) and -0.7 ps (shift), `clk` port skew 112.8 ps (limit 42), clock slew 67.1 ps at TT on 6 pins (limit 60); best setup -238.2 ps, run r28 routed before its ECO | `signoff --only slack,clocks,electrical` and `signoff --release`, run r28 |
 | Throughput, sustained four-SID headers | at most 13.0 cycles per header | 12.37 cycles (`FIGURE packet_interval_cycles`) | bench `+test=sustained` at commit 868efad |
 | Slice utilization | 54% on the final layout, within one point | 54.94% | run r23 |
 | Channels between slices | at most 12 um | 11.232 um | run r17, floorplan check |
 | M6 band for the top's buses | one third of the slice's M6 tracks | 1,014 free tracks for 1,012 needed | run r02, floorplan check |
-| SLVT share | at most 35% of instances | slice 21.47% (final layout, r23), top 20.72% (final layout, r26), of standard cells | `scripts/check_slvt.tcl` |
-| Mutants | 26 of 30 and 14 of 20 | top 28 and 18, slice 30 and 19 | `signoff --only mutants` at commit b5e4086; the top's passes again at commit 6c47610 (run r17) and in run r18's full run |
+| SLVT share | at most 35% of instances | slice 21.47% (final layout, r23), top 18.95% (final layout, r28), of standard cells | `scripts/check_slvt.tcl` |
+| Mutants | 26 of 30 and 14 of 20 | top 28 and 18, slice 30 and 19 | `signoff --only mutants` at commit b5e4086; passes again in run r28's release run |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 100% | `signoff --only coverage` |
 | Static IR drop, slice share | 0.6% per rail | 0.48% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r23 |
-| Static IR drop, both levels | 3% per rail at 1.25 times peak power | top alone VDD 1.166%, VSS 1.156% against its 1.8% (run r28, grid with 522 nm M3 straps); the own sum over both levels on run r26's layout (top VDD 1.167%): VDD 2.059%, VSS 2.039%; estimates, SRAM power from Liberty | `signoff --only power,ir`, runs r26 and r28; `scripts/ir_sum.py` on run r26 |
-| DRC, LVS | clean | slice clean (r23); top: drc clean on 675 of 3,375 windows on the grid with M3 and M4 straps (run r27; run r28's wider M3 straps not yet drawn), 1 short in run r28's lvs after its ECO, at the router's last M2 marker (run r26: 57), 2,928 n-wells reported without a tap (a tool row: the own check finds every n-well tapped) | `signoff --only drc`, run r27; `--only lvs`, run r26; `make well-taps` |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (r23), and with the release bars (r26); top: last full run SIGNOFF FAIL (r18); run r28's routed layout before its ECO, with `--only`: power, ir, corners, parasitics, sdc, exceptions, constrained, equiv, rtl, structure and crossings pass, slack, clocks and electrical stay open; run r28's finished layout (`--only`): placement, macros and grid pass, routing has 2 markers and lvs one short; run r27's drc passes | `signoff`, runs r18, r23, r26, r27 and r28 |
+| Static IR drop, both levels | 3% per rail at 1.25 times peak power | VDD 2.058%, VSS 2.038% (top alone VDD 1.166%, VSS 1.156% against its 1.8%); estimates, SRAM power from Liberty | `signoff --release`, run r28, with the slice's release run; `scripts/ir_sum.py` |
+| DRC, LVS | clean | slice clean (r23); top: drc clean on the 675 windows drawn (run r28); lvs 1 short at the router's last M2 marker and 2,928 n-wells reported without a tap (a tool row: the own check finds every n-well tapped) | `signoff --release`, run r28; `make well-taps` |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (r23), and with the release bars (r26); top SIGNOFF FAIL with the release bars, 25 checks passed, slack, clocks, electrical, routing and lvs failed (r28) | `signoff`, runs r23, r26 and r28 |
 
 ## Building
 
@@ -117,95 +110,78 @@ a cache folder.
 
 ## Open items
 
-Every open item of the sign-off command is a row in `signoff/pending`.
+Every open item of the sign-off command is a row in `signoff/pending`,
+quoted here in short with its best figure.
 
-- Timing of the top on extracted parasitics (run r28, routed, before its
-  ECO; sign-off's timing checks with `--only`): setup -238.2 ps at SS,
-  worst from `g_merge[2]`'s `enabled` registers through hold buffers and a
-  high-fanout tree into `down_keep`, output setup -82.3 ps at `m_res_tdata`
-  (the output stage's muxes sit 130 to 230 um from the east-edge ports,
-  behind the `read_select` fanout), hold -19.0 ps at FF into
-  `g_broadcast[2]`'s scan inputs, and 2,358 slew pins at SS. After the
-  ECO stage (run r28, the finish stage's extraction): setup -390.0 ps at
-  SS into `g_merge[3]`'s `down_data`, hold -5.5 ps at FF, 603 slew pins.
-  Its 1,623 slew buffers crowded the merge stages, its global route
-  overflowed at x 520 to 555 um, and the reroute took the merge stages'
-  select trees over the slices; its gate balance also raised the gates'
-  target from 666.2 to 762.0 ps, which keeps hold cells on the merge
-  stages' inputs from the slices. Three ECO rounds of different kinds
-  (run r26's changed-net route, stopped; run r27's, stopped; run r28's
-  full reroute, worse) have not closed setup.
-- The core clock's port skew is 109.0 ps at SS (limit 42, run r28), with
-  `u_output_stage`'s `g_entry[1]` registers at 821.8 ps against the
-  ports' mean of 712.9 ps. Splitting the wide tree nets left
-  `g_broadcast[2]`'s `in_data` registers 96 ps after their column's mean
-  at the tree stage (run r28), behind a clone that feeds their beat gate.
-- The own flat-timing check (run r26, one corner a session) annotates
-  every loaded driver and lists 3,429 dead drivers that have no load and
-  no wire (unread `claim_job` and `slot_job` bits in each slice's `u_rob`,
-  and 5 at the top, among them a buffer on a tie cell that the scan
-  stitch leaves at `scan_out[8]`). It reads func setup -322.5 ps at SS,
-  as sign-off, but hold +0.7 ps (func) and +11.7 ps (shift) at FF where
-  sign-off reads -4.0 and -13.4 ps; that difference is not traced. It has
-  not been run on runs r27 or r28.
-- On run r26's final netlists the own scan shift passes every chain of
-  both levels (Verilator: nine top chains of up to 15,039 flops, built in
-  407 s and shifted in 6 s a pattern, against about 4.6 hours in Icarus
-  for run r18), and the four-state, SLVT (top 20.72%), n-well tap and
-  scan-input cone checks pass.
-- The scan input `scan_in[8]` now enters chain 8 at a core clock flop,
-  and sign-off's constrained check passes (run r28).
-- The sign-off command's lvs check reports 2,928 n-wells without a tap
-  inside the slices' outlines in the top's GDS (run r18), while the slice's
-  own lvs reports none on the same slice GDS. Traced in the merged GDS,
-  every n-well touches a tap when the taps inside the slice cell are
-  counted (5,796 of 5,796), so the row in `signoff/pending` starts with
-  `tool:` and the project's own `make well-taps` stands in for the item.
-  Version 1.6d of the command reports the same 2,928.
-- The config clock's tree: with the port channel kept free of logic (run
-  r25), the config registers behind gates and the others sit within 5 ps
-  of each other, and on run r26's extracted layout the config clock's port
-  skew is 10.6 ps (limit 84; run r18: 101.4 ps) and the shift-mode port
-  skew 139.0 ps (limit 500; run r18: 637.8 ps).
-- The top's ECO stage routes every signal net again, about as long as
-  the route stage (run r27's route: 1 h 18 min on 11 threads), because
-  the scratch route of only the changed nets, which serves the slice's
-  last ECO (run r23: 838 nets routed clean in two sessions of about 7
-  minutes), did not converge at the top: on run r27 its first iteration
-  over 7,576 changed nets took 38 minutes and left 26,678 markers. With
-  the other nets' wires kept, the detailed router flags every via of a
-  kept wire as a cut short against its own net (890 in one 4 um window of
-  an unchanged slice), which is why both ECOs start from a scratch
-  session or an empty layout.
+- `piccolo_hmac:slack`: setup -390.0 ps at SS on run r28's finished layout
+  (best -238.2 ps on its routed layout before the ECO), output setup
+  -179.2 ps at `m_res_tdata`, hold -2.4 ps at FF (func) and -0.7 ps
+  (shift) with the rewritten slice views. The ECO's 1,623 slew buffers
+  crowded the merge stages, its global route overflowed at x 520 to
+  555 um, and the reroute took the merge stages' select trees over the
+  slices. Three ECO rounds of different kinds have not closed setup.
+- `piccolo_hmac:clocks`: `clk` port skew 112.8 ps at SS (limit 42), set by
+  `u_input_stage`'s `count[0]` early and the output stage's `g_entry`
+  registers late behind a clone of the tree split; clock slew 67.1 ps at
+  TT on 6 register file pins (limit 60).
+- `piccolo_hmac:electrical`: 571 slew pins at SS (773 with the rewritten
+  slice views), the worst in `g_merge[3]`'s select tree, and one pin over
+  its capacitance limit.
+- `piccolo_hmac:routing` and `piccolo_hmac:lvs:shorts`: the detailed
+  router's last two markers, an M2 short at `u_register_file`'s
+  `g_counter[8].high[14]` (also lvs's one short) and an M5 spacing to
+  `u_slice_3`'s north edge.
+- `piccolo_hmac:lvs:wells` (a `tool:` row): sign-off reports 2,928 n-wells
+  without a tap inside the slices' outlines of the top's GDS, while the
+  slice's own lvs reports none on the same slice GDS and every n-well
+  touches a tap in the merged GDS. `make well-taps` stands in for the
+  item and passes on run r28. Version 1.6d of the command reports the
+  same 2,928 in the full run of run r28.
+- `flat-timing`: run r28 with the slice of run r23 on the fixed check (commit 23b14d3): func setup -390.0 ps at SS and hold -2.4 ps at FF, as sign-off with the rewritten slice views; shift hold -0.7 ps at FF; no endpoint left untimed.
+
+Further known weaknesses, not sign-off items:
+
+- The slice's timing views of the top's runs up to r28 were written
+  without the slice's wires (fixed in commit a32d04d). The top's hold
+  repair therefore put delay cells on the merge stages' inputs from the
+  slices, two of which (108 and 114 ps) sit on the worst setup path. The
+  next top run on the rewritten views measures what that gains.
+- The output stage's multiplexers sit 130 to 230 um from the east-edge
+  ports, behind the `read_select` fanout, which limits output setup.
+- The scan stitch leaves a buffer on a tie cell at `scan_out[8]` with no
+  load (one of 5 dead drivers at the top; 428 unread `claim_job` and
+  `slot_job` bits of `u_rob` in each slice copy).
 - Hold at the stream ports: the minimum input delay is 0 ps from the mean
-  arrival, and with the 5% derates on two clock paths of about 650 ps that
-  share only their first part, the stream inputs need delay for hold
-  (1,391 hold cells within 15 um of the west edge at run r19's global
-  route, 1,537 in run r18).
+  arrival, and with the 5% derates on two clock paths of about 650 ps
+  that share only their first part, the stream inputs need hold cells at
+  the west edge.
+- The top's ECO stage routes every signal net again (about as long as the
+  route stage), because the scratch route of only the changed nets, which
+  serves the slice's last ECO, did not converge at the top (run r27: its
+  first iteration over 7,576 nets took 38 minutes and left 26,678
+  markers).
 - `make signoff` from an empty `build/` has not been run on the current
-  commit, and it cannot yet end within six hours: the slice took 4 h 14
-  min from its grid to its views in run r20, the top about 1 h 15 min
-  from its grid to global route and 1 h 18 min to 1 h 54 min in detailed
-  route (runs r27 and r28), its ECO stage about as long again, and
-  sign-off's drc of the top alone 3 h 28 min on 4 jobs (run r27).
-- No release has been made: release 1.0 waits for a `make signoff` from a
-  clean checkout that produces every view and both verdicts. The slice
-  passes `signoff run --release` (run r26); the top's release run would
-  fail on its pending rows and has not been run.
-- The sign-off results of runs r16 and r18 in `build/signoff/` were
-  overwritten by a sign-off run that was started by mistake and stopped; their
-  figures stand in their records and in `runs/signoff.csv`.
+  commit, and it cannot end within six hours: the slice took 4 h 14 min
+  from its grid to its views (run r20), the top about 1 h 15 min from its
+  grid to global route, 1 h 18 min to 1 h 54 min in detailed route and
+  1 h 47 min in its ECO stage (runs r27 and r28), and the top's full
+  sign-off run took 2 h 53 min on 5 jobs (run r28).
+- The own clock-slew script finds no clock-path slew limit in the SDCs
+  and so measures nothing; sign-off's clock slew item judges the limit.
+- The SRAMs draw 3.33 mW each in sign-off's power, which is Liberty's
+  figure. That is above the specification's 2.5 mW per 64x256 at one
+  access per cycle, and `power.macro_mw` can only add to it, so the IR
+  figures are pessimistic estimates.
+- The slice (final, run r23: 84,037) and top (run r28: 69,688) are about
+  3.2 and 4.4 times the planned instance counts (estimates of 26,000 and
+  16,000). The slice keeps two engines, the minimum for the throughput
+  target (run r01).
 - The slice abstract still carries an M7 obstruction beyond its supply
   pins; the top's global router works on a run-time copy without it.
-- The SRAMs draw 3.33 mW each in sign-off's power, which is Liberty's
-  figure. That is above the specification's 2.5 mW per 64x256 at one access
-  per cycle, and `power.macro_mw` can only add to it, so the IR figures are
-  pessimistic estimates and no access-rate power is added.
-- The slice (final, run r23: 84,037) and top (run r19 at global route:
-  70,422) are about 3.2 and 4.4 times the planned instance counts
-  (estimates of 26,000 and 16,000). The slice keeps two engines, the
-  minimum for the throughput target (run r01).
 - Survivors that no port-level test can reach are listed in "Verification".
+- The sign-off results of runs r16 and r18 in `build/signoff/` were
+  overwritten by a sign-off run that was started by mistake and stopped;
+  their figures stand in their records.
 - `make ci` runs its steps three at a time. A run of `.ci/run` in a fresh
-  clone at commit d4a1bfd passed its 9 steps in about 30 minutes while the
-  top's detailed route shared the machine, over the 20 minutes aimed at.
+  clone took about 17 to 30 minutes depending on the machine's load, over
+  the 20 minutes aimed at when the machine is shared.
