@@ -74,20 +74,20 @@ While the ECO ran, the finish stage was run on a copy of the routed
 database in a scratch folder, and ``signoff run --only power,ir,timing``
 judged it (exit 1):
 
-========================  =========================================  ===================
-check                     run r28, routed, before the ECO            run r26
-========================  =========================================  ===================
-ir                        pass: VDD 1.166%, VSS 1.156% (limit 1.8)    VDD 1.167%, VSS 1.157%
-power                     198.6 mW, peak workload, TT                 198 mW
-slack, setup SS           -238.2 ps, 1,144 endpoints                  -322.5 ps, 613
-slack, output setup SS    -82.3 ps at ``m_res_tdata[230]``            -121.0 ps
-slack, hold FF            -19.0 ps (func), -15.1 ps (shift)           -4.0 ps, -13.4 ps
-clocks, ``clk`` port skew 109.0 ps at SS (limit 42)                   138.7 ps
-clocks, clock slew TT     69.2 ps, 2 pins (limit 60)                  202.5 ps, 89 pins
-electrical, slew SS       2,358 pins, worst 0.889 ns                  2,048 pins
-constrained               pass (only the pending row failed)          fail at ``scan_in[8]``
-sdc, exceptions           pass                                        pass
-========================  =========================================  ===================
+=========================  ========================================  ======================
+check                      run r28, routed, before the ECO           run r26
+=========================  ========================================  ======================
+ir                         pass: VDD 1.166%, VSS 1.156% (limit 1.8)  VDD 1.167%, VSS 1.157%
+power                      198.6 mW, peak workload, TT               198 mW
+slack, setup SS            -238.2 ps, 1,144 endpoints                -322.5 ps, 613
+slack, output setup SS     -82.3 ps at ``m_res_tdata[230]``          -121.0 ps
+slack, hold FF             -19.0 ps (func), -15.1 ps (shift)         -4.0 ps, -13.4 ps
+clocks, ``clk`` port skew  109.0 ps at SS (limit 42)                 138.7 ps
+clocks, clock slew TT      69.2 ps, 2 pins (limit 60)                202.5 ps, 89 pins
+electrical, slew SS        2,358 pins, worst 0.889 ns                2,048 pins
+constrained                pass (only the pending row failed)        fail at ``scan_in[8]``
+sdc, exceptions            pass                                      pass
+=========================  ========================================  ======================
 
 The IR drop passes at the top with the wider M3 straps, its worst at a
 slice as before, so the new grid costs nothing against the stacks. The
