@@ -396,6 +396,28 @@ runs that decided something are listed below the table.
      - ``-``
      - 80,767
      - ``-``
+   * - r30
+     - ``hmac_slice``
+     - c8e682d (finished after its three ECO stages)
+     - signoff FAIL: electrical (slew, one net), record
+     - +8.9 (extracted)
+     - 0.0 (extracted)
+     - +11.2 FF (extracted)
+     - 0
+     - 0
+     - 82,951
+     - ``-``
+   * - r30
+     - ``piccolo_hmac``
+     - c8e682d with the config mux inverter moved
+     - clock tree; global route stopped (RSZ-3006)
+     - -4.7 (placement)
+     - -8.7 (placement)
+     - +9.9 FF (placement)
+     - ``-``
+     - ``-``
+     - 68,514
+     - ``-``
 
 Records
 -------

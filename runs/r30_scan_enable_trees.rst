@@ -62,8 +62,78 @@ threads and ended with no violation. The first ECO stage
   after ECO   setup -22.8 ps, TNS -418.4 ps at SS; hold +3.2 ps at FF, the same with scan_en free
               0 DRC markers, 0 antenna violations, 81,619 instances
 
-The setup ECO stages that follow were running when this record was
-written.
+The machine's session ended in the second ECO stage; ``make slice-finish``
+resumed there on the next, since every stage before it was up to date by
+content. The later stages (``reports/eco_timing.rpt``, ``eco_timing2.rpt``,
+``eco_final.rpt``, OpenROAD extraction)::
+
+  eco_timing    setup -16.4 ps, TNS -55.0 ps at SS; hold +0.2 ps at FF, the same with scan_en free
+                3 clock nets split for clock-pin slew (93.3 to 125.2 ps at SS before)
+                395 cells changed, every net routed again, 0 DRC markers (1 h 17 min)
+  eco_timing2   setup +5.1 ps at SS; hold +10.5 ps at FF, +7.4 ps with scan_en free
+                2,380 cells changed, every net routed again, 0 DRC markers (1 h 17 min)
+  eco_final     setup +8.9 ps at SS; hold +11.2 ps at FF, +10.2 ps with scan_en free
+                one repeater on u_output/in_credit's clock pin (119.2 ps at SS, 91.7 um away)
+                522 cells changed, 1,369 nets routed in two scratch sessions, 0 markers (51 min)
+
+The finish stage (``reports/final.rpt``, one corner a session on the
+extracted wires): 82,951 instances, utilization 54.17%, SLVT 20.8% of
+instances; setup +9.0 ps at SS, +133.6 ps at TT, +178.5 ps at FF; hold
++22.7 ps at SS, +17.9 ps at TT, +11.2 ps at FF. The picture is
+``doc/images/hmac_slice_routed_r30.png``.
+
+Slice sign-off
+--------------
+
+``signoff run signoff/hmac_slice.toml -j 4 --out build/signoff/hmac_slice``
+on the finished slice (06:08 to 07:55)::
+
+  SIGNOFF FAIL hmac_slice (not signed off): 27 passed; failed: electrical, record
+
+- slack passes, 36 of 36 items: setup +8.9 ps at SS, hold +11.2 ps at FF.
+  In mode ``shift`` the worst setup path is now the ``scan_en`` path:
+  slack +6,711 ps at SS into ``engine[0].u_engine/feed_a[17]``'s SE pin.
+  ``scan_en`` reaches that pin 2,804 ps after the slice's pin, through the
+  pin buffer and 23 buffers in series, most of them ``load_slew`` and
+  ``wire`` repeaters of 41 to 74 loads each that placement's repair strung
+  along the chain of SE pins. Shift hold is +11.2 ps at FF.
+- electrical fails on slew only: 5 pins at SS (worst 323.3 ps against
+  320), 6 at TT, 13 at FF (worst 337.3 ps), all A1 pins of
+  ``context_unit[2].u_context``'s AO21 cells on one net, driven by a
+  long-wire repeater (BUFx16f, fanout 54) that the last ECO inserted on
+  estimated wires: its routed wire adds 105 ps. The flow's own extraction
+  reads the same slews.
+- record fails on three figures against the record of run r23: timed
+  endpoints 78,817 against 63,729 (the ``scan_en`` paths now timed in
+  ``shift``), two exceptions against three (the static ``scan_en`` setting
+  is gone) and cell area 12,336 um2 against 12,604. The record is written
+  again with ``--record`` once the slice passes.
+
+Slew ECO stage
+--------------
+
+A new stage, ``slice-eco-slew`` (``flow/hmac_slice/eco_slew.tcl``), reads
+the last ECO's database and extraction, repairs the pins over the Liberty
+limit with a 25% margin (the last ECO's 15% left 3.3 ps over on its routed
+wire), and routes only the changed nets as the last ECO does. Its first
+run read 6 checks over the limit at SS and FF before repair (worst
+337.3 ps at FF). It was running when this record was written.
+
+Top
+---
+
+``make top-finish`` on the finished slice's views. Placement passed. The
+tree stage stopped at its ``repair_design`` with RSZ-3006: the config clock
+mux, held ``dont_touch`` so that repair cannot clone it, now stands at the
+port channel's north end, and its own inverter, left where placement put
+it, drove it through a wire that repair wanted to buffer in front of the
+mux's pin. The inverter now moves with the mux (``flow/piccolo_hmac/cts.tcl``).
+The tree stage then passed (``reports/cts.rpt``): setup -4.7 ps at SS, hold
++10.2 ps at SS and +9.9 ps at FF with ``scan_en`` at 0 and free, 30 slew
+pins, slice clock insertion 345.1 ps from the views. The global route stage
+stopped the same way on the mux's other select pin (B2, the ``test_mode``
+net, now long from the port to the mux): RSZ-3006 at its ``repair_design``.
+The trial below, whose mux inverter sat elsewhere, had passed both.
 
 Top trial
 ---------
@@ -91,7 +161,8 @@ crossings, bits 68 to 71 of each slice in both modes.
 Not run yet
 -----------
 
-The slice's ECO stages, views and sign-off, the top's layout on them, the
-top's sign-off, the own checks, and therefore the ``scan_en`` figures that
+The slice's slew stage to its end, its finish and sign-off again, the
+top's global route and the stages after it on those views, the top's
+sign-off, the own checks, and therefore the top's ``scan_en`` figures that
 the integration notes need (its slack in ``shift`` and the time from a
 change to the next capture edge).

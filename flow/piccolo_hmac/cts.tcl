@@ -171,6 +171,16 @@ $config_mux setPlacementStatus PLACED
 [$config_mux findITerm A1] connect $config_net
 [$config_mux findITerm B1] connect $net
 $config_mux setDoNotTouch 1
+# The mux's own inverter drives only the mux's A2, so it moves with the mux: left where placement put
+# it, its wire to the moved mux needs a buffer that the resizer cannot insert in front of a dont_touch
+# pin (RSZ-3006 in run r30), while the test_mode net into the inverter stays open to repair.
+set config_mux_inverter [$block findInst [string map {u_mux u_inv} [$config_mux getName]]]
+if {$config_mux_inverter eq "NULL"} {
+  error "no inverter beside the config clock mux"
+}
+$config_mux_inverter setOrient $mux_orient
+$config_mux_inverter setLocation [expr {$mux_x - [[$config_mux_inverter getMaster] getWidth]}] $mux_y
+$config_mux_inverter setPlacementStatus PLACED
 
 set column_x [lmap slice {u_slice_0 u_slice_1 u_slice_2 u_slice_3} {clock_pin_x $slice}]
 lassign $column_x x0 x1 x2 x3

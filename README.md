@@ -44,13 +44,18 @@ full picture and those of earlier runs are in `doc/images/`.
   sources. Commit 62031a8 changes the key bridge, so a key write cut by
   `rst_n` is answered inside the reset, and commit fa4d040 times `scan_en`
   in mode `shift` at both levels and builds its tree inside the slice,
-  which changes both layouts. Run r30 rebuilds both levels on them; its
-  slice had reached its ECO stages (detailed route with no violation) and
-  its top had only a trial placement on the slice's placed views. Until it
-  ends, no sign-off figure covers the `scan_en` paths, and the time from a
-  `scan_en` change to the next capture edge is the budget of the
+  which changes both layouts. Run r30 rebuilds both levels on them. Its
+  slice is finished and fails sign-off on electrical (5 to 13 pins of one
+  net in `context_unit[2]` over the 320 ps slew limit, up to 337.3 ps at
+  FF) and on record (78,817 timed endpoints against run r23's 63,729, now
+  that `scan_en` is timed in `shift`); slack passes, setup +8.9 ps at SS
+  and hold +11.2 ps at FF, with `scan_en` setup slack +6,711 ps at SS in
+  `shift`. A slew ECO stage (`slice-eco-slew`) was running at this commit.
+  The top's global route stage stopped on the config clock mux (RSZ-3006),
+  so no sign-off figure yet covers the top's `scan_en` paths, and the time
+  from a `scan_en` change to the next capture edge is the budget of the
   constraints (3,000 ps after a `clk` edge, 7 ns before the next), not a
-  signed-off figure.
+  signed-off figure. `runs/r30_scan_enable_trees.rst` has the figures.
 - A `make signoff` from a clean checkout takes longer than six hours (the
   slice about 4 h 15 min from its grid to its views, the top about 5 h
   from its grid to its finished layout, the top's sign-off run
