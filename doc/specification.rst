@@ -141,15 +141,17 @@ digest with padding, which is one block.
      - 780
 
 The block has ``8 * 2 * ENGINES`` contexts. The interval between headers is
-the context cycles of one header divided by the number of contexts, and
-the target is one four-SID header every 13 cycles.
+at least the context cycles of one header divided by the number of
+contexts, and the target is one four-SID header every 13 cycles. The table
+gives that bound; the sustained four-SID run (bench ``+test=sustained``)
+measures 12.4 cycles with ``ENGINES`` = 2 (12.37 at commit 62031a8).
 
 .. list-table:: Throughput per engine count
    :header-rows: 1
 
    * - ``ENGINES``
      - Contexts
-     - Four-SID interval
+     - Four-SID interval, at least
      - Sixteen-SID interval
      - Four-SID target
    * - 1
@@ -159,9 +161,9 @@ the target is one four-SID header every 13 cycles.
      - Missed
    * - 2
      - 32
-     - 12.1875
+     - 12.1875 (12.4 measured)
      - 24.375
-     - Met with 0.8125 cycles (6.3%) to spare
+     - Met with about 0.6 cycles (5%) to spare at the measured interval
    * - 3
      - 48
      - 8.125
