@@ -72,7 +72,7 @@ SLICE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209
 SLICE_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
 SLICE_FINAL_VIEW_INPUTS := $(SLICE_BUILD)/6_final.odb flow/hmac_slice/final_views.tcl $(SLICE_TCL) $(SLICE_SDC)
 
-.PHONY: slice-cts slice-grt slice-route slice-eco slice-eco-timing slice-eco-timing2 slice-eco-final slice-eco-slew slice-finish
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-eco-timing slice-eco-timing2 slice-eco-final slice-finish
 
 slice-cts: slice-place
 	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/cts --in $(SLICE_BUILD)/3_place.odb $(SLICE_TCL) $(SLICE_SDC) \
@@ -115,16 +115,8 @@ slice-eco-final: slice-eco-timing2
 	  flow/hmac_slice/eco_final.tcl --out $(SLICE_BUILD)/5_eco_final.odb \
 	  -- $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/eco_final.log flow/hmac_slice/eco_final.tcl
 
-# slew on the last ECO's routed wires, with only the changed nets routed again
-slice-eco-slew: slice-eco-final
-	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/eco_slew --in $(SLICE_BUILD)/5_eco_final.odb \
-	  $(SLICE_BUILD)/objects/5_eco_final.spef $(SLICE_TCL) $(SLICE_SDC) \
-	  flow/common/eco.tcl flow/common/eco_changed_nets.tcl flow/common/eco_scratch_route.tcl \
-	  flow/hmac_slice/eco_slew.tcl --out $(SLICE_BUILD)/5_eco_slew.odb \
-	  -- $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/eco_slew.log flow/hmac_slice/eco_slew.tcl
-
-slice-finish: slice-eco-slew
-	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/finish --in $(SLICE_BUILD)/5_eco_slew.odb $(SLICE_TCL) flow/hmac_slice/finish.tcl \
+slice-finish: slice-eco-final
+	$(SLICE_STAGE) $(SLICE_BUILD)/stamps/finish --in $(SLICE_BUILD)/5_eco_final.odb $(SLICE_TCL) flow/hmac_slice/finish.tcl \
 	  --out $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/views/hmac_slice.lef \
 	  -- $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/finish.log flow/hmac_slice/finish.tcl
 	mkdir -p $(SLICE_BUILD)/objects

@@ -112,12 +112,31 @@ on the finished slice (06:08 to 07:55)::
 Slew ECO stage
 --------------
 
-A new stage, ``slice-eco-slew`` (``flow/hmac_slice/eco_slew.tcl``), reads
-the last ECO's database and extraction, repairs the pins over the Liberty
-limit with a 25% margin (the last ECO's 15% left 3.3 ps over on its routed
-wire), and routes only the changed nets as the last ECO does. Its first
-run read 6 checks over the limit at SS and FF before repair (worst
-337.3 ps at FF). It was running when this record was written.
+A stage ``slice-eco-slew`` (``flow/hmac_slice/eco_slew.tcl`` at commit
+3638a2e) read the last ECO's database and extraction, repaired the pins over
+the Liberty limit with a 25% margin, and routed only the changed nets as
+the last ECO does (1 h 36 min, ``reports/eco_slew.rpt``)::
+
+  before   setup +8.9 ps at SS; hold +11.2 ps at FF, +10.2 ps with scan_en free
+           13 slew checks over the limit at SS and FF, worst 337.3 ps
+  repair   669 cells changed on 2,055 nets, three scratch route sessions, 1 marker left
+  after    setup +10.2 ps at SS; hold -7.9 ps at FF, the same with scan_en free
+           13 slew checks over the limit, worst 336.5 ps
+
+The repair left the net as it was (337.3 to 336.5 ps); its 669 changes
+went to other nets and cost hold. The stage left the flow, and the finish
+stage reads the last ECO's database again, so the finished slice below is
+the one of the sign-off run above.
+
+A read-only timing session on the finished slice (``6_final.odb`` with
+its extraction at SS and FF) shows the net,
+``context_unit[2].u_context/net20449``: the repeater ``wire20469``
+(BUFx16f, placed at x 121.9 um) drives the A1 pins of 54 AO21x1 cells
+spread over x 130.6 to 149.3 um and y 73.7 to 102.9 um, 63.0 fF at FF. The
+repeater's output slew is 7.9 ps at FF; the wire adds 111.2 ps and brings
+the slew to 333.1 ps at ``_5469_/A1``. Not tried yet: splitting the 54
+loads between repeaters placed among them, which changes the slice views
+and therefore needs the top built again on them.
 
 Top
 ---
@@ -129,11 +148,24 @@ port channel's north end, and its own inverter, left where placement put
 it, drove it through a wire that repair wanted to buffer in front of the
 mux's pin. The inverter now moves with the mux (``flow/piccolo_hmac/cts.tcl``).
 The tree stage then passed (``reports/cts.rpt``): setup -4.7 ps at SS, hold
-+10.2 ps at SS and +9.9 ps at FF with ``scan_en`` at 0 and free, 30 slew
++10.1 ps at SS and +9.9 ps at FF with ``scan_en`` at 0 and free, 30 slew
 pins, slice clock insertion 345.1 ps from the views. The global route stage
 stopped the same way on the mux's other select pin (B2, the ``test_mode``
 net, now long from the port to the mux): RSZ-3006 at its ``repair_design``.
-The trial below, whose mux inverter sat elsewhere, had passed both.
+The tree stage now also places a buffer, ``config_clock_mux_select``,
+beside the inverter; it takes ``test_mode`` and drives B2 and the
+inverter, so the long wire ends on a pin that repair may buffer. With it
+the tree stage's figures are as above, and the later stages ran through
+(``reports/grt.rpt``, ``route.rpt``, ``5_route_extracted.rpt``)::
+
+  global route   setup -196.9 ps at SS before repair, -57.6 ps (TNS -321.9 ps) after 6 rounds
+                 hold +10.2 ps at SS, +9.1 ps at FF, the same with scan_en free
+                 48 slew pins, no overflow, 70,163 instances
+  detailed route 2 h 01 min on 11 threads, 6 DRC markers (M2 and M3 shorts in
+                 u_srh_walker/u_window_8 and one in u_output_stage)
+  extracted      setup -199.1 ps, TNS -28,508 ps at SS; hold -15.5 ps at SS, -10.1 ps at FF,
+                 the same with scan_en free, -18.4 ps at FF with test_mode at 1
+                 253 slew pins, worst output26547/A 526.8 ps, u_srh_walker/u_window_16 up to 511.2 ps
 
 Top trial
 ---------

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-read_db $build_dir/5_eco_slew.odb
+read_db $build_dir/5_eco_final.odb
 set_thread_count 4
 
 set block [ord::get_db_block]

@@ -171,16 +171,35 @@ $config_mux setPlacementStatus PLACED
 [$config_mux findITerm A1] connect $config_net
 [$config_mux findITerm B1] connect $net
 $config_mux setDoNotTouch 1
-# The mux's own inverter drives only the mux's A2, so it moves with the mux: left where placement put
-# it, its wire to the moved mux needs a buffer that the resizer cannot insert in front of a dont_touch
-# pin (RSZ-3006 in run r30), while the test_mode net into the inverter stays open to repair.
+# The mux's select pins get a local driver. The resizer cannot insert a buffer in front of a
+# dont_touch pin (RSZ-3006), so a long wire into the mux stops its repair: in run r30 the tree stage
+# stopped on the wire from the mux's own inverter, left where placement put it, and the global route
+# stage on the test_mode wire into B2. The inverter moves beside the mux, and a buffer beside both
+# takes test_mode and drives B2 and the inverter, so that the long test_mode wire ends on a pin that
+# repair may buffer in front of.
 set config_mux_inverter [$block findInst [string map {u_mux u_inv} [$config_mux getName]]]
 if {$config_mux_inverter eq "NULL"} {
   error "no inverter beside the config clock mux"
 }
+set inverter_width [[$config_mux_inverter getMaster] getWidth]
 $config_mux_inverter setOrient $mux_orient
-$config_mux_inverter setLocation [expr {$mux_x - [[$config_mux_inverter getMaster] getWidth]}] $mux_y
+$config_mux_inverter setLocation [expr {$mux_x - $inverter_width}] $mux_y
 $config_mux_inverter setPlacementStatus PLACED
+set select_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set select_buffer [odb::dbInst_create $block $select_master config_clock_mux_select]
+$select_buffer setOrient $mux_orient
+$select_buffer setLocation [expr {$mux_x - $inverter_width - [$select_master getWidth]}] $mux_y
+$select_buffer setPlacementStatus PLACED
+set test_mode_net [[$config_mux findITerm B2] getNet]
+set select_net [odb::dbNet_create $block config_clock_mux_select_net]
+[$select_buffer findITerm A] connect $test_mode_net
+[$select_buffer findITerm Y] connect $select_net
+$config_mux setDoNotTouch 0
+[$config_mux findITerm B2] disconnect
+[$config_mux findITerm B2] connect $select_net
+$config_mux setDoNotTouch 1
+[$config_mux_inverter findITerm A] disconnect
+[$config_mux_inverter findITerm A] connect $select_net
 
 set column_x [lmap slice {u_slice_0 u_slice_1 u_slice_2 u_slice_3} {clock_pin_x $slice}]
 lassign $column_x x0 x1 x2 x3

@@ -50,9 +50,11 @@ full picture and those of earlier runs are in `doc/images/`.
   FF) and on record (78,817 timed endpoints against run r23's 63,729, now
   that `scan_en` is timed in `shift`); slack passes, setup +8.9 ps at SS
   and hold +11.2 ps at FF, with `scan_en` setup slack +6,711 ps at SS in
-  `shift`. A slew ECO stage (`slice-eco-slew`) was running at this commit.
-  The top's global route stage stopped on the config clock mux (RSZ-3006),
-  so no sign-off figure yet covers the top's `scan_en` paths, and the time
+  `shift`. A slew ECO stage on the extracted wires (commit 3638a2e) left
+  that net as it was and cost hold, so it is not in the flow. The top is
+  routed (setup -199.1 ps at SS on extracted wires before its ECO), and
+  its ECO stage was running at this commit, so no sign-off figure yet
+  covers the top's `scan_en` paths, and the time
   from a `scan_en` change to the next capture edge is the budget of the
   constraints (3,000 ps after a `clk` edge, 7 ns before the next), not a
   signed-off figure. `runs/r30_scan_enable_trees.rst` has the figures.
