@@ -106,8 +106,18 @@ on the finished slice (06:08 to 07:55)::
 - record fails on three figures against the record of run r23: timed
   endpoints 78,817 against 63,729 (the ``scan_en`` paths now timed in
   ``shift``), two exceptions against three (the static ``scan_en`` setting
-  is gone) and cell area 12,336 um2 against 12,604. The record is written
-  again with ``--record`` once the slice passes.
+  is gone) and cell area 12,336 um2 against 12,604.
+
+The same layout was judged again with ``signoff run
+signoff/hmac_slice.toml -j 4 --record`` (14:24 to 15:55 of the next
+session), which wrote the slice's rows of ``runs/signoff.csv``::
+
+  SIGNOFF FAIL hmac_slice (not signed off): 27 passed; failed: record; open: electrical
+
+Every check gave the figures above; electrical stands open on its pending
+row, and record failed only because its pending row no longer applied
+("nothing fails under the pending row hmac_slice:record"). The row is
+removed, so the slice stands open on electrical alone.
 
 Slew ECO stage
 --------------
