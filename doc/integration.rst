@@ -362,9 +362,16 @@ Scan is full, with nine chains. Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]`` through slice *n* for *n* from 0 to 7, and chain 8 through
 the top. A shift runs with ``test_mode`` and ``scan_en`` at 1 and ``clk`` at
 10 ns (100 MHz), and ``scan_en`` falls for each capture edge and rises again
-after it. ``scan_en`` is timed in mode ``shift`` like the other scan ports,
-so a change must settle within 3,000 ps of a ``clk`` edge, which leaves 7 ns
-to the next edge. ``test_mode`` must stay at 1 for the whole test, because
+after it. ``scan_en`` is timed in mode ``shift`` like the other scan ports:
+the constraints let a change arrive up to 3,000 ps after the clock at the
+port registers. On the finished layout of run r30 (its sign-off run, at SS)
+the top's ``scan_en`` tree reaches a slice's ``scan_en`` pin up to 4,171 ps
+after the port (``u_slice_3``, through 35 buffers in series), and the slice needs it 2,488 ps before its
+clock edge. A ``scan_en`` change must therefore reach the port at most
+3,675 ps after a ``clk`` edge at the ``clk`` port, which is 6,325 ps before
+the next capture edge. The constraints' budget, 3,774 ps after that edge on
+this layout, misses it by 99 ps; sign-off lists the miss. ``test_mode``
+must stay at 1 for the whole test, because
 it switches the config domain's clock. In operation ``test_mode`` and
 ``scan_en`` are tied to 0.
 

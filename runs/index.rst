@@ -399,7 +399,7 @@ runs that decided something are listed below the table.
    * - r30
      - ``hmac_slice``
      - c8e682d (finished after its three ECO stages)
-     - signoff FAIL: electrical (slew, one net), record
+     - signoff open: electrical (slew, one net), after --record
      - +8.9 (extracted)
      - 0.0 (extracted)
      - +11.2 FF (extracted)
@@ -409,14 +409,14 @@ runs that decided something are listed below the table.
      - ``-``
    * - r30
      - ``piccolo_hmac``
-     - c8e682d with the config mux inverter moved
-     - clock tree; global route stopped (RSZ-3006)
-     - -4.7 (placement)
-     - -8.7 (placement)
-     - +9.9 FF (placement)
-     - ``-``
-     - ``-``
-     - 68,514
+     - 134b34b (config mux select buffer)
+     - finished; signoff open so far: slack, electrical, lvs
+     - -93.0 (extracted)
+     - -6,736 (extracted)
+     - -21.6 SS, -8.9 FF (sign-off)
+     - 0
+     - 3
+     - 71,456
      - ``-``
 
 Records
@@ -448,4 +448,4 @@ Records
 - r27: top on the grid with M3 and M4 straps, routed in 1 h 18 min to one marker
 - r28: top with 522 nm M3 straps and wide clock tree nets split, its ECO stage in the chain, and run r27's drc
 - r29: top tree with the slice buffers fed from the quarter points, stopped after the tree when the machine was replaced
-- r30: both levels rebuilt with scan_en timed in shift and the key bridge's answer in reset (in progress)
+- r30: both levels rebuilt with scan_en timed in shift and the key bridge's answer in reset

@@ -1,5 +1,5 @@
-r30: both levels rebuilt with scan_en timed in shift (in progress)
-===================================================================
+r30: both levels rebuilt with scan_en timed in shift
+===================================================
 
 The build folder was empty on a new machine, so run r30 rebuilds both
 levels from their sources with ``make slice-finish`` and then the top. It
@@ -62,8 +62,8 @@ threads and ended with no violation. The first ECO stage
   after ECO   setup -22.8 ps, TNS -418.4 ps at SS; hold +3.2 ps at FF, the same with scan_en free
               0 DRC markers, 0 antenna violations, 81,619 instances
 
-The machine's session ended in the second ECO stage; ``make slice-finish``
-resumed there on the next, since every stage before it was up to date by
+The machine stopped in the second ECO stage; ``make slice-finish``
+resumed there after the restart, since every stage before it was up to date by
 content. The later stages (``reports/eco_timing.rpt``, ``eco_timing2.rpt``,
 ``eco_final.rpt``, OpenROAD extraction)::
 
@@ -109,8 +109,8 @@ on the finished slice (06:08 to 07:55)::
   is gone) and cell area 12,336 um2 against 12,604.
 
 The same layout was judged again with ``signoff run
-signoff/hmac_slice.toml -j 4 --record`` (14:24 to 15:55 of the next
-session), which wrote the slice's rows of ``runs/signoff.csv``::
+signoff/hmac_slice.toml -j 4 --record`` (14:24 to 15:55, after the
+machine had been restarted), which wrote the slice's rows of ``runs/signoff.csv``::
 
   SIGNOFF FAIL hmac_slice (not signed off): 27 passed; failed: record; open: electrical
 
@@ -177,6 +177,23 @@ the tree stage's figures are as above, and the later stages ran through
                  the same with scan_en free, -18.4 ps at FF with test_mode at 1
                  253 slew pins, worst output26547/A 526.8 ps, u_srh_walker/u_window_16 up to 511.2 ps
 
+The ECO stage (``reports/eco.rpt``, 2 h 14 min after reading) repaired on
+the extracted wires, routed every signal net again on 11 threads and ended
+with 3 markers, the route stage's M2 shorts at the same two places
+(``u_srh_walker/u_window_8`` at 116.1, 212.6 um and ``u_output_stage`` at
+704.7, 232.3 um)::
+
+  before        setup -199.1 ps, TNS -28,508 ps at SS; hold -10.1 ps at FF, the same with scan_en free
+  after repair  on estimates for the changed nets: setup +7.6 ps at SS; hold +10.0 ps at FF, the same with scan_en free
+                6,133 cells changed on 3,481 nets, 71,456 instances
+
+The finish stage (``reports/final.rpt``, extracted wires): setup -93.0 ps,
+TNS -6,736 ps at SS (worst ``u_srh_walker/field_8_q[55]``, then
+``g_merge[3]``'s ``down_data``), +80.2 ps at FF; hold +9.5 ps at SS and
++5.1 ps at FF, the same with ``scan_en`` free; 184 slew pins; 59,467 cells
+and 11,981 taps, SLVT 17.8% of placed instances. The picture is
+``doc/images/piccolo_hmac_routed_r30.png``.
+
 Top trial
 ---------
 
@@ -200,11 +217,63 @@ and the static entry narrowed to ``out_user[68]`` to ``out_user[71]``
 (commit c765da1) it passes, 7 of 7 items, and the static entry takes 64
 crossings, bits 68 to 71 of each slice in both modes.
 
-Not run yet
------------
+Top sign-off
+------------
 
-The slice's slew stage to its end, its finish and sign-off again, the
-top's global route and the stages after it on those views, the top's
-sign-off, the own checks, and therefore the top's ``scan_en`` figures that
-the integration notes need (its slack in ``shift`` and the time from a
-change to the next capture edge).
+``signoff run signoff/piccolo_hmac.toml -j 6`` on the finished top, with
+the finished slice's views, from 16:57. Results as each check ended::
+
+  lock, size, design, structure, equiv   pass
+  bench, coverage, gatesim, rtl          pass (16, 3, 24 and 7 items)
+  mutants, placement, grid, power, ir   pass
+  parasitics, corners, macros            pass
+  crossings                              pass, 7 of 7 items
+  lvs                                    open: 3 shorts, the router's last three markers;
+                                         2,928 n-wells without a tap (the tool row, as on runs r18 to r28)
+  electrical                             open: slew 164 pins at SS, 133 at TT, 143 at FF in both modes,
+                                         worst s_axil_bresp[0] 619.5 ps at SS; capacitance passes
+  slack                                  open, 21 of 30 items:
+                                         func setup -93.0 ps at SS (264 endpoints, u_srh_walker/field_8_q)
+                                         func output setup -69.0 ps at SS (206 endpoints, m_res_tdata from read_select)
+                                         func hold -21.6 / -10.5 / -8.9 ps at SS / TT / FF (s_hdr_tdata into
+                                           u_input_stage/g_entry[0], whose ICGx1 drives its leaf at 284 ps slew)
+                                         shift setup -99.4 ps at SS (scan_en into u_slice_3 and u_slice_7)
+                                         shift hold -21.5 / -10.9 / -9.3 ps at SS / TT / FF (as func hold)
+
+Crossings, on this layout (``crossings/crossings.tsv``): 78 crossings, all
+listed. The static entry, which now names ``out_user[68]`` to
+``out_user[71]`` only, takes 64 of them, those four bits of each of the
+eight slices into its merge stage's ``down_user`` in both modes; no bit
+from 0 to 67 is among them. The other 14 are the two resets into their
+synchronizers' first stages in both modes.
+
+The ``scan_en`` paths, from the timing check's reports of mode ``shift``
+at SS (``timing/shift/SS/setup.rpt``): the worst two setup paths of the
+mode are ``scan_en`` into ``u_slice_3/scan_en`` (-99.4 ps) and
+``u_slice_7/scan_en`` (-76.6 ps); ``u_slice_2``, ``u_slice_0`` and
+``u_slice_4`` have +1,472 to +1,650 ps. The budget puts the change at the
+port 3,000 ps after the clock at the port registers (3,773.9 ps after the
+edge at the ``clk`` port); the top's tree takes 4,170.7 ps from the port
+to ``u_slice_3``'s pin, through 35 buffers in series (the port's input
+buffer, then ``load_slew`` and ``wire`` repeaters of up to 68 loads each
+that also feed the top's own SE pins), and the slice's view requires the pin 2,488.4 ps
+before its clock edge (the slice's own chain of 23 buffers, above). So a
+change must reach the port at most 3,674.5 ps after a ``clk`` edge at the
+port, 6,325.5 ps before the next capture edge. These paths were reported
+by no run before this one (run r28 was the last without them).
+
+Own checks on the finished layouts: ``make scan-shift`` passes, 9 chains
+from 3 initial states with no failing bit (the slice's chain too);
+``make slvt-share`` reads 21.74% at the slice and 21.44% at the top (limit
+35%); ``make scan-in-cone`` passes at both levels; ``make well-taps`` finds no
+n-well without a tap in either GDS (the top's: 5,796 n-wells, 41,213 tap
+cells).
+
+Not ended at the record's commit
+--------------------------------
+
+The top's sign-off run had not ended its drc, clocks, routing, sdc,
+constrained, exceptions, levels, goals and record checks; its verdict and
+those checks' figures are not in this record. Not run on this layout: the
+own flat timing, clock slew and IR sum, which read the top's sign-off
+outputs, and the hand-off views.

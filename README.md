@@ -8,56 +8,48 @@ ASAP7 at 1.19 GHz as a top level, `piccolo_hmac`, with eight copies of one
 hardened partition, `hmac_slice`, each holding two SHA-256 engines of two
 interleaved contexts and five SRAMs.
 
-![Routed piccolo_hmac](doc/images/piccolo_hmac_routed_r28_small.png)
+![Routed piccolo_hmac](doc/images/piccolo_hmac_routed_r30_small.png)
 
-The finished top of run r28: eight slices in two rows (R0 north, MX south)
+The finished top of run r30: eight slices in two rows (R0 north, MX south)
 with the reserved M6 band on each spine-facing edge, the spine's units by
 colour (input stage and walker at the west end, output stage at the east)
-and its routing by layer. The M6 and M7 wires that leave the spine over
-slices 2, 3, 6 and 7 between x 550 and 650 um are the ECO's detours. The
-full picture and those of earlier runs are in `doc/images/`.
+and its routing by layer. The full picture and those of earlier runs are in
+`doc/images/`.
 
 ## Status
 
-**The slice is signed off. The top is not, and no release has been made.**
+**Neither level is signed off on the current sources, and no release has
+been made.**
 
-- `hmac_slice`: SIGNOFF PASS on run r23 (28 checks), and SIGNOFF PASS with
-  the release bars on the same layout (run r26, 29 checks, nothing open).
-- `piccolo_hmac`: its finished layout of run r28 (RTL frozen at commit
-  0684d07 with the three later changes of commits 647f41e and 868efad,
-  flow at commit d2e1107) went through a full `signoff run --release`:
-  SIGNOFF FAIL, 25 checks passed (drc, ir, power, equiv, rtl, gatesim,
-  mutants, coverage and the rest), failed: slack, clocks, electrical,
-  routing (2 markers) and lvs (one short and the n-wells of a tool row),
-  each on a row of `signoff/pending`.
-- The slice's timing views of run r28 were written without the slice's
-  wires, about 100 ps early at FF. Commit a32d04d fixes that, and the top
-  was built on the old views, so its hold repair added delay cells at the
-  merge stages' inputs from the slices. The top's timing below is that of
-  sign-off with the rewritten views, which agrees with the own flat timing
-  of both levels.
-- Release 1.0 waits for a top built on the rewritten views. The hand-off
-  views of run r28 are built with the rewritten slice views and pass their
-  checks (`make handoff`), but a
-  release would deliver a top that misses timing by 390 ps.
-- Both signed-off and failed layouts above are older than the current
-  sources. Commit 62031a8 changes the key bridge, so a key write cut by
-  `rst_n` is answered inside the reset, and commit fa4d040 times `scan_en`
-  in mode `shift` at both levels and builds its tree inside the slice,
-  which changes both layouts. Run r30 rebuilds both levels on them. Its
-  slice is finished and fails sign-off on electrical (5 to 13 pins of one
-  net in `context_unit[2]` over the 320 ps slew limit, up to 337.3 ps at
-  FF) and on record (78,817 timed endpoints against run r23's 63,729, now
-  that `scan_en` is timed in `shift`); slack passes, setup +8.9 ps at SS
-  and hold +11.2 ps at FF, with `scan_en` setup slack +6,711 ps at SS in
-  `shift`. A slew ECO stage on the extracted wires (commit 3638a2e) left
-  that net as it was and cost hold, so it is not in the flow. The top is
-  routed (setup -199.1 ps at SS on extracted wires before its ECO), and
-  its ECO stage was running at this commit, so no sign-off figure yet
-  covers the top's `scan_en` paths, and the time
-  from a `scan_en` change to the next capture edge is the budget of the
-  constraints (3,000 ps after a `clk` edge, 7 ns before the next), not a
-  signed-off figure. `runs/r30_scan_enable_trees.rst` has the figures.
+Run r30 (`runs/r30_scan_enable_trees.rst`) built both levels from the
+current sources: the key bridge that answers a key write cut by `rst_n`
+inside the reset (commit 62031a8), `scan_en` timed in mode `shift` with its
+trees built and repaired at both levels (commit fa4d040), and the top's
+tree and config clock mux changes (commits 60863e4 and 134b34b).
+
+- `hmac_slice`, run r30 finished: `signoff run --record` gives 27 checks
+  passed and electrical open: 13 pins of one net in `context_unit[2]` over
+  the 320 ps slew limit (worst 337.3 ps at FF, 323.3 ps at SS), behind a
+  repeater 9 to 27 um from its 54 loads. Slack passes: setup +8.9 ps at SS,
+  hold +11.2 ps at FF; in `shift` the `scan_en` paths have +6,711 ps at SS.
+  The older slice of run r23 was signed off (SIGNOFF PASS, and with the
+  release bars in run r26), before `scan_en` was timed.
+- `piccolo_hmac`, run r30 finished, full `signoff run` (-j 6, started on
+  the finished layout; its drc, clocks, routing and record checks had not
+  ended at this commit): passed so far lock, size, design, structure,
+  equiv, bench, coverage, gatesim, rtl, mutants, placement, grid, power,
+  ir, parasitics, corners, macros and crossings; open on their pending
+  rows slack (setup -93.0 ps at SS, output setup -69.0 ps, hold -21.6 ps
+  at SS at the stream inputs, and `scan_en` -99.4 ps at SS in `shift`),
+  electrical (164 slew pins at SS) and lvs (3 router shorts and the
+  n-wells of a tool row).
+- `scan_en` is timed and its nets are judged at both levels. At the top
+  its net runs through 35 buffers in series to `u_slice_3` (4,171 ps), so
+  a change must reach the port at most 3,675 ps after a `clk` edge, that
+  is 6,325 ps before the next capture edge, and the constraints' budget
+  misses this by 99 ps ("Integration notes", section "Scan").
+- The hand-off views (`make handoff`) have not been built from run r30's
+  layouts; a release waits for a top that passes sign-off.
 - A `make signoff` from a clean checkout takes longer than six hours (the
   slice about 4 h 15 min from its grid to its views, the top about 5 h
   from its grid to its finished layout, the top's sign-off run
@@ -70,19 +62,19 @@ reports it was read from.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | setup +13.2 ps at SS, hold +11.4 ps at FF, clock pin slew 52.0 ps at TT, port skew 38.2 ps | `signoff`, run r23 |
-| Core clock, top | as above | run r28 finished, slice views rewritten with their wires: setup -390.0 ps at SS (826 endpoints, `g_merge[3]`), output setup -179.2 ps at SS at `m_res_tdata`, hold -2.4 ps at FF (func) and -0.7 ps (shift), `clk` port skew 112.8 ps (limit 42), clock slew 67.1 ps at TT on 6 pins (limit 60); best setup -238.2 ps, run r28 routed before its ECO | `signoff --only slack,clocks,electrical` and `signoff --release`, run r28 |
+| Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | run r30 finished: setup +8.9 ps at SS, hold +11.2 ps at FF, `scan_en` setup +6,711 ps at SS in `shift`, clock pin slew 54.1 ps, port skew 55.0 ps | `signoff`, run r30 |
+| Core clock, top | as above | run r30 finished: setup -93.0 ps at SS (264 endpoints, `u_srh_walker`), output setup -69.0 ps at SS at `m_res_tdata`, hold -21.6 ps at SS and -8.9 ps at FF at the stream inputs, `scan_en` setup -99.4 ps at SS in `shift`; `clk` port skew and clock slew not ended at this commit (run r28: 112.8 ps against 42, 67.1 ps against 60) | `signoff`, run r30 |
 | Throughput, sustained four-SID headers | at most 13.0 cycles per header | 12.37 cycles (`FIGURE packet_interval_cycles`) | bench `+test=sustained` at commit 868efad |
 | Slice utilization | 54% on the final layout, within one point | 54.94% | run r23 |
 | Channels between slices | at most 12 um | 11.232 um | run r17, floorplan check |
 | M6 band for the top's buses | one third of the slice's M6 tracks | 1,014 free tracks for 1,012 needed | run r02, floorplan check |
-| SLVT share | at most 35% of instances | slice 21.47% (final layout, r23), top 18.95% (final layout, r28), of standard cells | `scripts/check_slvt.tcl` |
+| SLVT share | at most 35% of instances | slice 21.74%, top 21.44% (final layouts, r30), of standard cells | `scripts/check_slvt.tcl` |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 18 (commit 62031a8), slice 30 and 19 (commit b5e4086) | `signoff --only mutants`; the top's also in run r28's release run |
 | Coverage | 90% of lines and branches | top 100% and 99.6%, slice 100% and 100% | `signoff --only coverage` |
-| Static IR drop, slice share | 0.6% per rail | 0.48% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r23 |
+| Static IR drop, slice share | 0.6% per rail | 0.48% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r30 |
 | Static IR drop, both levels | 3% per rail at 1.25 times peak power | VDD 2.058%, VSS 2.038% (top alone VDD 1.166%, VSS 1.156% against its 1.8%); estimates, SRAM power from Liberty | `signoff --release`, run r28, with the slice's release run; `scripts/ir_sum.py` |
-| DRC, LVS | clean | slice clean (r23); top: drc clean on the 675 windows drawn (run r28); lvs 1 short at the router's last M2 marker and 2,928 n-wells reported without a tap (a tool row: the own check finds every n-well tapped) | `signoff --release`, run r28; `make well-taps` |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (r23), and with the release bars (r26); top SIGNOFF FAIL with the release bars, 25 checks passed, slack, clocks, electrical, routing and lvs failed (r28) | `signoff`, runs r23, r26 and r28 |
+| DRC, LVS | clean | slice clean (r30); top: lvs 3 shorts at the router's last M2 markers and 2,928 n-wells reported without a tap (a tool row: the own check finds every n-well tapped) (r30); drc of run r30 not ended at this commit (run r28: clean on the 675 windows drawn) | `signoff`, run r30; `make well-taps` |
+| Sign-off | SIGNOFF PASS at both levels | slice open on electrical, 27 checks passed (r30); top open on slack, electrical and lvs so far, its full run not ended at this commit (r30); the older slice of run r23 was SIGNOFF PASS | `signoff`, run r30 |
 
 ## Building
 
@@ -131,39 +123,45 @@ a cache folder.
 Every open item of the sign-off command is a row in `signoff/pending`,
 quoted here in short with its best figure.
 
-- `piccolo_hmac:slack`: setup -390.0 ps at SS on run r28's finished layout
-  (best -238.2 ps on its routed layout before the ECO), output setup
-  -179.2 ps at `m_res_tdata`, hold -2.4 ps at FF (func) and -0.7 ps
-  (shift) with the rewritten slice views. The ECO's 1,623 slew buffers
-  crowded the merge stages, its global route overflowed at x 520 to
-  555 um, and the reroute took the merge stages' select trees over the
-  slices. Three ECO rounds of different kinds have not closed setup.
-- `piccolo_hmac:clocks`: `clk` port skew 112.8 ps at SS (limit 42), set by
-  `u_input_stage`'s `count[0]` early and the output stage's `g_entry`
-  registers late behind a clone of the tree split; clock slew 67.1 ps at
-  TT on 6 register file pins (limit 60).
-- `piccolo_hmac:electrical`: 571 slew pins at SS (773 with the rewritten
-  slice views), the worst in `g_merge[3]`'s select tree, and one pin over
-  its capacitance limit.
+- `hmac_slice:electrical`: 13 pins over the slew limit at FF (worst
+  337.3 ps, 323.3 ps at SS), the A1 pins of one net in `context_unit[2]`
+  whose BUFx16f repeater stands 9 to 27 um west of its 54 loads (run r30).
+  A slew ECO stage with `repair_design` on the extracted wires (commit
+  3638a2e) left the net as it was; splitting its loads is not tried yet.
+- `piccolo_hmac:slack`: run r30 finished, setup -93.0 ps at SS (the best
+  so far; run r28: -390.0 ps), output setup -69.0 ps at `m_res_tdata`,
+  hold -21.6 ps at SS at the stream inputs of `u_input_stage`'s
+  `g_entry[0]` (its clock gate drives its leaf at 284 ps slew), and in
+  `shift` setup -99.4 ps at SS on `scan_en` into `u_slice_3`, whose path
+  runs through 35 buffers in series that also feed the top's SE pins.
+  Three ECO rounds of different kinds (runs r26 to r28) did not close
+  setup.
+- `piccolo_hmac:clocks`: run r28's `clk` port skew 112.8 ps at SS (limit
+  42) and clock slew 67.1 ps at TT on 6 pins (limit 60); run r30's clocks
+  check had not ended at this commit.
+- `piccolo_hmac:electrical`: 164 slew pins at SS (run r30; run r28: 571),
+  the worst at `s_axil_bresp[0]`, 619.5 ps; no capacitance pin.
 - `piccolo_hmac:routing` and `piccolo_hmac:lvs:shorts`: the detailed
-  router's last two markers, an M2 short at `u_register_file`'s
-  `g_counter[8].high[14]` (also lvs's one short) and an M5 spacing to
-  `u_slice_3`'s north edge.
+  router's last markers, M2 shorts in `u_srh_walker/u_window_8` and
+  `u_output_stage` at the places where the route stage left its shorts
+  too (3 in run r30's lvs; run r30's routing check had not ended at this
+  commit, and the row still quotes run r28's 2 markers).
 - `piccolo_hmac:lvs:wells` (a `tool:` row): sign-off reports 2,928 n-wells
   without a tap inside the slices' outlines of the top's GDS, while the
   slice's own lvs reports none on the same slice GDS and every n-well
   touches a tap in the merged GDS. `make well-taps` stands in for the
-  item and passes on run r28. Version 1.6d of the command reports the
-  same 2,928 in the full run of run r28.
-- `flat-timing`: run r28 with the slice of run r23 on the fixed check (commit 23b14d3): func setup -390.0 ps at SS and hold -2.4 ps at FF, as sign-off with the rewritten slice views; shift hold -0.7 ps at FF; no endpoint left untimed.
+  item and passes on run r30 (5,796 n-wells, none without a tap). Version
+  1.6d of the command reports the same 2,928 in the full run of run r30.
+- `flat-timing`: run r28 with the slice of run r23 on the fixed check (commit 23b14d3): func setup -390.0 ps at SS and hold -2.4 ps at FF, as sign-off with the rewritten slice views; shift hold -0.7 ps at FF; no endpoint left untimed. Not run on run r30, whose top sign-off outputs it reads had not been written at this commit.
 
 Further known weaknesses, not sign-off items:
 
-- The slice's timing views of the top's runs up to r28 were written
-  without the slice's wires (fixed in commit a32d04d). The top's hold
-  repair therefore put delay cells on the merge stages' inputs from the
-  slices, two of which (108 and 114 ps) sit on the worst setup path. The
-  next top run on the rewritten views measures what that gains.
+- The `scan_en` nets are chains of repair buffers, not trees: placement's
+  `repair_design` strings `load_slew` and `wire` repeaters of up to 74
+  loads along the SE pins, so `scan_en` reaches the slice's farthest SE
+  pin 2,804 ps after its pin (23 buffers) and the top's `u_slice_3` pin
+  4,171 ps after the port (35 buffers, through the top's own SE loads).
+  That sets the `shift` miss above.
 - The output stage's multiplexers sit 130 to 230 um from the east-edge
   ports, behind the `read_select` fanout, which limits output setup.
 - The scan stitch leaves a buffer on a tie cell at `scan_out[8]` with no
@@ -179,7 +177,8 @@ Further known weaknesses, not sign-off items:
   first iteration over 7,576 nets took 38 minutes and left 26,678
   markers).
 - `make signoff` from an empty `build/` has not been run to its end on the
-  current commit (run r30 is such a rebuild, in progress), and it cannot
+  current commit (run r30 rebuilt both levels stage by stage, not in one
+  `make signoff`), and it cannot
   end within six hours: the slice took 4 h 14 min
   from its grid to its views (run r20), the top about 1 h 15 min from its
   grid to global route, 1 h 18 min to 1 h 54 min in detailed route and
