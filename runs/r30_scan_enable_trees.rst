@@ -239,6 +239,11 @@ the finished slice's views, from 16:57. Results as each check ended::
                                            u_input_stage/g_entry[0], whose ICGx1 drives its leaf at 284 ps slew)
                                          shift setup -99.4 ps at SS (scan_en into u_slice_3 and u_slice_7)
                                          shift hold -21.5 / -10.9 / -9.3 ps at SS / TT / FF (as func hold)
+  exceptions, constrained, sdc           pass
+  clocks                                 open: clk port skew 159.5 ps at SS (limit 42; 9 of 3,250 port
+                                         registers over, u_order_fifo/g_entry[45] early), 113.6 ps at TT,
+                                         86.7 ps at FF; clock slew 70.2 ps at TT on one pin (limit 60)
+  routing                                open: the same 3 M2 shorts
 
 Crossings, on this layout (``crossings/crossings.tsv``): 78 crossings, all
 listed. The static entry, which now names ``out_user[68]`` to
@@ -272,8 +277,8 @@ cells).
 Not ended at the record's commit
 --------------------------------
 
-The top's sign-off run had not ended its drc, clocks, routing, sdc,
-constrained, exceptions, levels, goals and record checks; its verdict and
+The top's sign-off run had not ended its drc, levels, goals and record
+checks; its verdict and
 those checks' figures are not in this record. Not run on this layout: the
 own flat timing, clock slew and IR sum, which read the top's sign-off
 outputs, and the hand-off views.

@@ -35,11 +35,12 @@ tree and config clock mux changes (commits 60863e4 and 134b34b).
   The older slice of run r23 was signed off (SIGNOFF PASS, and with the
   release bars in run r26), before `scan_en` was timed.
 - `piccolo_hmac`, run r30 finished, full `signoff run` (-j 6, started on
-  the finished layout; its drc, clocks, routing and record checks had not
-  ended at this commit): passed so far lock, size, design, structure,
-  equiv, bench, coverage, gatesim, rtl, mutants, placement, grid, power,
-  ir, parasitics, corners, macros and crossings; open on their pending
-  rows slack (setup -93.0 ps at SS, output setup -69.0 ps, hold -21.6 ps
+  the finished layout; its drc and record checks had not ended at this
+  commit): passed so far lock, size, design, structure, equiv, bench,
+  coverage, gatesim, rtl, mutants, placement, grid, power, ir, parasitics,
+  corners, macros, exceptions, constrained, sdc and crossings; open on
+  their pending rows clocks (`clk` port skew 159.5 ps at SS), routing and
+  slack (setup -93.0 ps at SS, output setup -69.0 ps, hold -21.6 ps
   at SS at the stream inputs, and `scan_en` -99.4 ps at SS in `shift`),
   electrical (164 slew pins at SS) and lvs (3 router shorts and the
   n-wells of a tool row).
@@ -63,7 +64,7 @@ reports it was read from.
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, slice, extracted | 0.840 ns at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty, no negative slack in any mode or corner | run r30 finished: setup +8.9 ps at SS, hold +11.2 ps at FF, `scan_en` setup +6,711 ps at SS in `shift`, clock pin slew 54.1 ps, port skew 55.0 ps | `signoff`, run r30 |
-| Core clock, top | as above | run r30 finished: setup -93.0 ps at SS (264 endpoints, `u_srh_walker`), output setup -69.0 ps at SS at `m_res_tdata`, hold -21.6 ps at SS and -8.9 ps at FF at the stream inputs, `scan_en` setup -99.4 ps at SS in `shift`; `clk` port skew and clock slew not ended at this commit (run r28: 112.8 ps against 42, 67.1 ps against 60) | `signoff`, run r30 |
+| Core clock, top | as above | run r30 finished: setup -93.0 ps at SS (264 endpoints, `u_srh_walker`), output setup -69.0 ps at SS at `m_res_tdata`, hold -21.6 ps at SS and -8.9 ps at FF at the stream inputs, `scan_en` setup -99.4 ps at SS in `shift`; `clk` port skew 159.5 ps (limit 42), clock slew 70.2 ps at TT on one pin (limit 60) | `signoff`, run r30 |
 | Throughput, sustained four-SID headers | at most 13.0 cycles per header | 12.37 cycles (`FIGURE packet_interval_cycles`) | bench `+test=sustained` at commit 868efad |
 | Slice utilization | 54% on the final layout, within one point | 54.94% | run r23 |
 | Channels between slices | at most 12 um | 11.232 um | run r17, floorplan check |
@@ -74,7 +75,7 @@ reports it was read from.
 | Static IR drop, slice share | 0.6% per rail | 0.48% on the worse rail (estimate: SRAM power from Liberty) | `signoff`, run r30 |
 | Static IR drop, both levels | 3% per rail at 1.25 times peak power | VDD 2.058%, VSS 2.038% (top alone VDD 1.166%, VSS 1.156% against its 1.8%); estimates, SRAM power from Liberty | `signoff --release`, run r28, with the slice's release run; `scripts/ir_sum.py` |
 | DRC, LVS | clean | slice clean (r30); top: lvs 3 shorts at the router's last M2 markers and 2,928 n-wells reported without a tap (a tool row: the own check finds every n-well tapped) (r30); drc of run r30 not ended at this commit (run r28: clean on the 675 windows drawn) | `signoff`, run r30; `make well-taps` |
-| Sign-off | SIGNOFF PASS at both levels | slice open on electrical, 27 checks passed (r30); top open on slack, electrical and lvs so far, its full run not ended at this commit (r30); the older slice of run r23 was SIGNOFF PASS | `signoff`, run r30 |
+| Sign-off | SIGNOFF PASS at both levels | slice open on electrical, 27 checks passed (r30); top open on slack, clocks, electrical, routing and lvs so far, its full run not ended at this commit (r30); the older slice of run r23 was SIGNOFF PASS | `signoff`, run r30 |
 
 ## Building
 
@@ -136,16 +137,15 @@ quoted here in short with its best figure.
   runs through 35 buffers in series that also feed the top's SE pins.
   Three ECO rounds of different kinds (runs r26 to r28) did not close
   setup.
-- `piccolo_hmac:clocks`: run r28's `clk` port skew 112.8 ps at SS (limit
-  42) and clock slew 67.1 ps at TT on 6 pins (limit 60); run r30's clocks
-  check had not ended at this commit.
+- `piccolo_hmac:clocks`: `clk` port skew 159.5 ps at SS (limit 42; 9 of
+  3,250 port registers over, `u_order_fifo`'s `g_entry[45]` early) and
+  clock slew 70.2 ps at TT on one pin (limit 60), run r30.
 - `piccolo_hmac:electrical`: 164 slew pins at SS (run r30; run r28: 571),
   the worst at `s_axil_bresp[0]`, 619.5 ps; no capacitance pin.
 - `piccolo_hmac:routing` and `piccolo_hmac:lvs:shorts`: the detailed
   router's last markers, M2 shorts in `u_srh_walker/u_window_8` and
   `u_output_stage` at the places where the route stage left its shorts
-  too (3 in run r30's lvs; run r30's routing check had not ended at this
-  commit, and the row still quotes run r28's 2 markers).
+  too (3 in run r30, 2 in run r28).
 - `piccolo_hmac:lvs:wells` (a `tool:` row): sign-off reports 2,928 n-wells
   without a tap inside the slices' outlines of the top's GDS, while the
   slice's own lvs reports none on the same slice GDS and every n-well
